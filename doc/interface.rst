@@ -333,6 +333,48 @@ so ``LUMA_WEIGHT0`` is 0x539BE1FF and ``LUMA_WEIGHT1`` is 0x01030B23. Reads of
 a register return its stored bits with zeros above them; a signed field is not
 sign-extended.
 
+Port timing
+-----------
+
+Port delays count from the mean arrival of the port's clock at the block's
+registers. The neighbours launch and capture the pixel buses on their own
+``clk_pix`` trees, which arrive near 340 ps at SS, while this block's tree is
+designed for a mean arrival of 280 to 300 ps. The difference, 60 ps at SS, is
+added to the pixel input setup budgets and to the pixel output hold budgets.
+At TT and FF it shrinks with the buffer delays to 45 and 35 ps. A timing
+session with several corners loaded takes the SS figure at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``m_axis_tready``
+     - ``clk_pix``
+     - 410 ps + offset / 0
+     - 
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tuser``, ``m_axis_tlast``
+     - ``clk_pix``
+     - 
+     - 365 ps / -offset
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - 2,500 ps / 0
+     - 
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``clk_cfg``
+     - 
+     - 2,500 ps / 0
+
+The offset is 60 ps at SS, 45 ps at TT and 35 ps at FF. ``make check-clock``
+fails if the tree's mean register arrival at SS falls below 280 ps, since the
+offset would then understate the neighbours' lead. In scan shift every port has
+3 ns at each end against a 10 ns clock.
+
 Parameter banks and commit
 --------------------------
 

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 usage() {
   cat <<'EOF'
 usage: scripts/check_clock.sh --db FILE [--corner ss|ff]... [--spef-ss FILE] [--spef-ff FILE]
-                              [--insertion-limit-ps N] [--skew-limit-ps N] [--port-limit-ps N] [--out DIR]
+                              [--insertion-limit-ps N] [--skew-limit-ps N] [--port-limit-ps N]
+                              [--mean-floor-ps N] [--out DIR]
 
 Runs scripts/check_clock.tcl in one OpenROAD session for each corner (SS and
 FF by default) and exits 1 if any corner fails or cannot run.
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
     --insertion-limit-ps) limits+=("CLOCK_INSERTION_LIMIT_PS=$2"); shift 2 ;;
     --skew-limit-ps) limits+=("CLOCK_SKEW_LIMIT_PS=$2"); shift 2 ;;
     --port-limit-ps) limits+=("CLOCK_PORT_LIMIT_PS=$2"); shift 2 ;;
+    --mean-floor-ps) limits+=("CLOCK_MEAN_FLOOR_PS=$2"); shift 2 ;;
     --out) out="$2"; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) echo "check_clock: unknown argument $1"; usage; exit 1 ;;

@@ -18,6 +18,7 @@ set spef [setting CLOCK_SPEF ""]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT_PS 350]
 set skew_limit [setting CLOCK_SKEW_LIMIT_PS 80]
 set port_limit [setting CLOCK_PORT_LIMIT_PS 30]
+set mean_floor [setting CLOCK_MEAN_FLOOR_PS 280]
 set insertion_target 300
 set skew_target 60
 set port_target 15
@@ -161,6 +162,12 @@ if {$corner eq "SS"} {
   judge "insertion delay, largest" $high "" ""
 }
 incr failed [judge "skew, largest less smallest" [expr {$high - $low}] $skew_limit $skew_target]
+
+# register mean against the floor that the SDC's neighbour offset assumes
+if {$corner eq "SS"} {
+  set short [expr {$mean_floor - $register_mean}]
+  incr failed [judge "register mean arrival below $mean_floor ps" [expr {max(0.0, $short)}] 0 ""]
+}
 
 # port registers against the register mean
 set ranked [lsort -real -decreasing -stride 2 -index 1 [dict map {name offset} $port_registers {expr {abs($offset)}}]]
