@@ -73,7 +73,7 @@ set_input_delay {*}$pix -max 410 $pix_scan_in
 set_input_delay {*}$pix -min 0 $pix_scan_in
 set_output_delay {*}$pix -max 365 $pix_scan_out
 set_output_delay {*}$pix -min 0 $pix_scan_out
-set stitched [llength [all_fanout -from [get_ports scan_in*] -endpoints_only]]
+set stitched [llength [get_fanout -from [get_ports scan_in*] -endpoints_only]]
 # With scan_en held at 0 every scan flop takes its D input, so nothing that
 # enters at scan_in is captured in this mode. Drop the setup check, which the
 # chains' falling-edge heads cannot meet in half a cycle. The shift mode times
