@@ -75,7 +75,8 @@
       "+test=commit_pix +seed=7",
       "+test=commit_stripe +seed=8",
       "+test=geometry +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=directed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

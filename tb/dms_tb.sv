@@ -26,7 +26,7 @@ module dms_tb;
   localparam logic [31:0] ERROR_REFUSED_GEOMETRY = 32'h10;
 
   // test cases
-  localparam int CASE_COUNT = 8;
+  localparam int CASE_COUNT = 13;
   localparam int WL_A = 0;
   localparam int WL_B = 1;
   localparam int S64_A = 2;
@@ -35,6 +35,11 @@ module dms_tb;
   localparam int S64_H8 = 5;
   localparam int EDGES = 6;
   localparam int S1280_C = 7;
+  localparam int W65_A = 8;
+  localparam int W66_B = 9;
+  localparam int W68_C = 10;
+  localparam int W69_A = 11;
+  localparam int W70_B = 12;
   localparam int NO_CASE = -1;
   localparam int PIXELS_MAX = 1280 * 8;
   localparam int BEATS_MAX = 2 * PIXELS_MAX + 256;
@@ -148,6 +153,7 @@ module dms_tb;
     int serial;
     bit flat;
     logic [31:0] flat_word;
+    int check_beats;  // compare only this many first beats, 0 for all
   } stripe_t;
   stripe_t expect_queue [$];
   int in_stamp_queue [$];
@@ -177,6 +183,19 @@ module dms_tb;
   int last_commit_cycle = -100000;
   int output_index_now = 0;
 
+  // stripes as the input port counts them
+  int port_serial = 0;
+  bit port_open = 1'b0;
+  int port_beats = 0;
+  int port_pixels = 0;
+  int port_full_cycle = 0;
+  int port_close_cycle = 0;
+  bit port_report = 1'b0;
+
+  // clk_pix reset edges in time
+  real pix_fall_time = 0.0;
+  real pix_rise_time = 0.0;
+
   // input side state
   logic [15:0] beat_data [BEATS_MAX];
   logic beat_user [BEATS_MAX];
@@ -205,6 +224,8 @@ module dms_tb;
   bit req_rose = 1'b0;
   bit req_dropped = 1'b0;
   int cfg_reads = 0;
+  int cfg_edge_count = 0;
+  real ack_rise_time = 0.0;
 
   // error reporting
   function automatic void report_error(string message);
@@ -387,11 +408,19 @@ module dms_tb;
       expect_queue.delete();
       in_stamp_queue.delete();
       out_index = 0;
+      output_index_now = 0;
       mismatch_expect = 0;
       mismatch_other = 0;
       first_bad_expect = -1;
       first_bad_other = -1;
       drain_active = 1'b0;
+      port_open = 1'b0;
+      port_serial = stripes_opened;
+    end
+
+    // count the beats that the input port takes, before the output can close a stripe
+    if (monitors_on && s_axis_tvalid && s_axis_tready) begin
+      port_transfer();
     end
 
     // check a stalled beat holds
@@ -436,6 +465,9 @@ module dms_tb;
           report_error($sformatf("stripe %0d row %0d column %0d: m_axis_tlast %0d", stripe.serial, row, column, m_axis_tlast));
         end
         expect_word = stripe.flat ? stripe.flat_word : case_out[stripe.expect_case][out_index];
+        if (stripe.check_beats > 0 && out_index >= stripe.check_beats) begin
+          expect_word = m_axis_tdata;
+        end
         if (m_axis_tdata != expect_word) begin
           if (stripe.flat) begin
             report_error($sformatf("flat stripe %0d row %0d column %0d: expected %h, got %h", stripe.serial, row, column, expect_word, m_axis_tdata));
@@ -452,6 +484,9 @@ module dms_tb;
         end
         if (stripe.other_case != NO_CASE) begin
           other_word = case_out[stripe.other_case][out_index];
+          if (stripe.check_beats > 0 && out_index >= stripe.check_beats) begin
+            other_word = m_axis_tdata;
+          end
           if (m_axis_tdata != other_word) begin
             if (mismatch_other == 0) begin
               first_bad_other = out_index;
@@ -474,6 +509,7 @@ module dms_tb;
           drain = pix_cycle - last_in_cycle;
           output_last_cycle = pix_cycle;
           rise_pending = last_commit_cycle < first_in_cycle - 200;
+          port_close(stripe);
           finish_stripe(stripe, drain);
           expect_queue.pop_front();
           out_index = 0;
@@ -485,6 +521,52 @@ module dms_tb;
       end
     end
   end
+
+  // open a stripe at its TUSER beat and count its beats up to the close
+  function automatic void port_transfer();
+    if (!port_open) begin
+      if (!s_axis_tuser) begin
+        return;
+      end
+      port_open = 1'b1;
+      port_beats = 0;
+      port_pixels = -1;
+      foreach (expect_queue[i]) begin
+        if (expect_queue[i].serial == port_serial) begin
+          port_pixels = expect_queue[i].width * expect_queue[i].height;
+        end
+      end
+      if (port_pixels < 0) begin
+        report_error($sformatf("a stripe opened at the input port with no stripe %0d expected", port_serial));
+      end else if (port_report) begin
+        $display("stripe %0d: input port took the TUSER beat at cycle %0d, %0d cycles after the previous close",
+                 port_serial, pix_cycle, pix_cycle - port_close_cycle);
+      end
+    end
+    port_beats++;
+    if (port_beats == port_pixels) begin
+      port_full_cycle = pix_cycle;
+    end else if (port_beats == port_pixels + 1) begin
+      report_error($sformatf("stripe %0d: input port took beat %0d (tuser %0d) at cycle %0d, %0d cycles after the last pixel, before the stripe closed",
+                             port_serial, port_beats, s_axis_tuser, pix_cycle, pix_cycle - port_full_cycle));
+    end
+  endfunction
+
+  function automatic void port_close(stripe_t stripe);
+    if (!port_open || stripe.serial != port_serial) begin
+      report_error($sformatf("stripe %0d closed at the output while the input port %s stripe %0d",
+                             stripe.serial, pick(port_open, "counts", "waits for"), port_serial));
+    end else if (port_beats != stripe.width * stripe.height) begin
+      report_error($sformatf("stripe %0d: input port took %0d beats from its TUSER beat to its close, expected %0d x %0d = %0d",
+                             stripe.serial, port_beats, stripe.width, stripe.height, stripe.width * stripe.height));
+    end else if (port_report) begin
+      $display("stripe %0d: input port took %0d beats, the last at cycle %0d, and none until the close at cycle %0d",
+               stripe.serial, port_beats, port_full_cycle, pix_cycle);
+    end
+    port_open = 1'b0;
+    port_serial = stripe.serial + 1;
+    port_close_cycle = pix_cycle;
+  endfunction
 
   function automatic void finish_stripe(stripe_t stripe, int drain);
     int bound;
@@ -525,10 +607,26 @@ module dms_tb;
     stripe_latency_max = 0;
   endfunction
 
+  // note when rst_pix_n falls and rises
+  always @(negedge rst_pix_n) begin
+    pix_fall_time = $realtime;
+  end
+
+  always @(posedge rst_pix_n) begin
+    pix_rise_time = $realtime;
+  end
+
+  // time of the clk_cfg edge that performs each access
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
   // register-domain monitor
   always @(posedge clk_cfg) begin : register_monitor
     bit quiet;
     bit normal;
+
+    cfg_edge_count++;
 
     if (!rst_cfg_n) begin
       cfg_reset_edges = cfg_high_edges > 0 ? 1 : cfg_reset_edges + 1;
@@ -844,6 +942,7 @@ module dms_tb;
     stripe.serial = stripes_opened;
     stripe.flat = 1'b0;
     stripe.flat_word = '0;
+    stripe.check_beats = 0;
     stripes_opened++;
     expect_queue.push_back(stripe);
   endfunction
@@ -882,6 +981,7 @@ module dms_tb;
     stripe.height = int'(staged_value[REG_HEIGHT]);
     stripe.serial = stripes_opened;
     stripe.flat = 1'b1;
+    stripe.check_beats = 0;
     stripe.flat_word = {2'b00,
                         gray_channel(staged_value[10], staged_value[11], staged_value[12], staged_value[15], value),
                         gray_channel(staged_value[7], staged_value[8], staged_value[9], staged_value[14], value),
@@ -1807,6 +1907,428 @@ module dms_tb;
     check_errors(32'h0, "end of register tests");
   endtask
 
+  // Choose between two words as strings, because a conditional of two literals pads the shorter one.
+  function automatic string pick(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // Wait for stripes without stopping the run, so that a stripe that never closes is reported and
+  // the test goes on after a reset.
+  task automatic wait_stripes_within(int count, int cycles, output bit done);
+    int waited;
+    waited = 0;
+    while (stripes_completed + stripes_abandoned < count && waited < cycles) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    done = stripes_completed + stripes_abandoned >= count;
+  endtask
+
+  task automatic wait_commit_within(string what, output int reads);
+    logic [31:0] status;
+    reads = 0;
+    do begin
+      cfg_read(ADDR_STATUS, status);
+      reads++;
+    end while ((status & STATUS_COMMIT_BUSY) != 0 && reads < 100);
+    if ((status & STATUS_COMMIT_BUSY) != 0) begin
+      report_error($sformatf("%s: STATUS.COMMIT_BUSY still set after %0d reads", what, reads));
+    end
+  endtask
+
+  // Stream the first rows of wl_a, then filler, as a stripe of the reset size (1280 x 2160).
+  // Rows 0 and 1 of the output depend on input rows 0 to 7 only, so they equal wl_a's own.
+  task automatic send_reset_probe(int beats, int check_rows);
+    stripe_t stripe;
+    int width;
+    int pixels;
+    width = int'(staged_reset(REG_WIDTH));
+    pixels = case_width[WL_A] * case_height[WL_A];
+    beat_count = 0;
+    for (int p = 0; p < beats; p++) begin
+      beat_data[beat_count] = {random_word()[3:0], p < pixels ? case_raw[WL_A][p] : random_word()[11:0]};
+      beat_user[beat_count] = p == 0;
+      beat_last[beat_count] = (p % width) == width - 1;
+      beat_pixel[beat_count] = p;
+      beat_width[beat_count] = width;
+      beat_pixels[beat_count] = width * int'(staged_reset(REG_HEIGHT));
+      beat_count++;
+    end
+    stripe.expect_case = WL_A;
+    stripe.other_case = NO_CASE;
+    stripe.width = width;
+    stripe.height = int'(staged_reset(REG_HEIGHT));
+    stripe.serial = stripes_opened;
+    stripe.flat = 1'b0;
+    stripe.flat_word = '0;
+    stripe.check_beats = check_rows * width;
+    stripes_opened++;
+    expect_queue.push_back(stripe);
+    stream_beats();
+  endtask
+
+  // check that the next stripe runs on the reset set, then abandon it by a reset
+  task automatic check_reset_set(string what);
+    int waited;
+    int rows_beats;
+    rows_beats = 2 * int'(staged_reset(REG_WIDTH));
+    send_reset_probe(case_width[WL_A] * case_height[WL_A] + 256, 2);
+    waited = 0;
+    while (output_index_now < rows_beats && waited < 4000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (output_index_now < rows_beats) begin
+      report_error($sformatf("%s: %0d of the %0d beats of rows 0 and 1 came out of a stripe on the reset set",
+                             what, output_index_now, rows_beats));
+    end else if (mismatch_expect != 0) begin
+      report_error($sformatf("%s: %0d of %0d beats of rows 0 and 1 differ from the reset set, the first at row %0d column %0d: expected %h, got %h",
+                             what, mismatch_expect, rows_beats, first_bad_expect / 1280, first_bad_expect % 1280,
+                             case_out[WL_A][first_bad_expect], first_got_expect));
+    end else begin
+      $display("%s: rows 0 and 1 of a 1280 x 2160 stripe equal the model on the reset set", what);
+    end
+    @(posedge clk_pix);
+    pix_reset(3 + random_below(4));
+  endtask
+
+  // Check that a 64-wide set is not active: 768 beats give no output beat on the reset set,
+  // where the first output needs six rows of 1280. Abandon the stripe by a reset.
+  task automatic check_not_applied(string what, output bit applied);
+    send_reset_probe(case_width[S64_B] * case_height[S64_B], 2);
+    wait_pix_cycles(1500);
+    applied = output_index_now > 0;
+    if (applied) begin
+      report_error($sformatf("%s: %0d output beats from 768 input beats, so a 64-wide set is active", what, output_index_now));
+    end
+    @(posedge clk_pix);
+    pix_reset(3 + random_below(4));
+  endtask
+
+  // three stripes with no gap between them, each on its own set committed during the one before
+  task automatic back_to_back(int first_case, int second_case, int third_case);
+    int first;
+    int order [3];
+    order = '{first_case, second_case, third_case};
+    commit_case(first_case, case_name[first_case]);
+    first = stripes_opened;
+    for (int i = 0; i < 3; i++) begin
+      void'(build_stripe(i > 0, order[i], 0, 0, 0, 0, 0));
+      expect_stripe(order[i], NO_CASE);
+    end
+    $display("stripes %s, %s and %s back to back, m_axis_tready %s",
+             case_name[first_case], case_name[second_case], case_name[third_case],
+             pick(ready_mode == READY_HIGH, "high",
+                  pick(ready_mode == READY_RANDOM, $sformatf("high %0d%% of cycles", ready_percent),
+                       $sformatf("low one cycle in %0d", ready_period))));
+    fork
+      stream_beats();
+      begin
+        for (int i = 1; i < 3; i++) begin
+          if (order[i] != order[i - 1]) begin
+            stage_case(order[i]);
+          end
+          if (i == 1) begin
+            wait_pixels_sent(1);
+          end
+          wait_commit_idle($sformatf("commit for stripe %0d", first + i - 1));
+          if (stripes_completed + stripes_abandoned != first + i - 1) begin
+            report_error($sformatf("the commit for stripe %0d came after stripe %0d closed", first + i, first + i - 1));
+          end
+          commit_request();
+          cfg_expect(ADDR_STATUS, STATUS_COMMIT_BUSY | STATUS_STRIPE_OPEN, $sformatf("commit during stripe %0d", first + i - 1));
+        end
+      end
+    join
+    wait_stripes(first + 3, 40000, "back-to-back stripes");
+    wait_commit_idle("after the back-to-back stripes");
+    check_errors(32'h0, "after the back-to-back stripes");
+  endtask
+
+  // back-to-back stripes from a source that never drops s_axis_tvalid
+  task automatic test_back_to_back();
+    watchdog_deadline_ns = $realtime + 100000.0;
+    port_report = 1'b1;
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    back_to_back(S64_A, W68_C, S64_B);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    back_to_back(W69_A, W65_A, W69_A);
+    ready_mode = READY_PERIODIC;
+    ready_period = 4;
+    ready_phase = 1;
+    back_to_back(W70_B, W70_B, W66_B);
+    ready_mode = READY_HIGH;
+    port_report = 1'b0;
+  endtask
+
+  // widths with every remainder of the 5- and 6-pixel words, with and without backpressure
+  task automatic test_widths();
+    int cases [6];
+    cases = '{W65_A, W66_B, S67_C, W68_C, W69_A, W70_B};
+    watchdog_deadline_ns = $realtime + 150000.0;
+    gap_max = 3;
+    foreach (cases[i]) begin
+      commit_case(cases[i], case_name[cases[i]]);
+      $display("width %0d (%0d mod 5, %0d mod 6), %0d rows, CFA %0d", case_width[cases[i]],
+               case_width[cases[i]] % 5, case_width[cases[i]] % 6, case_height[cases[i]], case_param[cases[i]][REG_CFA]);
+
+      ready_mode = READY_HIGH;
+      gap_percent = 0;
+      $display("%s with m_axis_tready high", case_name[cases[i]]);
+      send_case(cases[i]);
+      wait_stripes(stripes_opened, 20000, {case_name[cases[i]], " with m_axis_tready high"});
+
+      ready_mode = READY_RANDOM;
+      ready_percent = 45 + 8 * i;
+      gap_percent = 15;
+      $display("%s with m_axis_tready high %0d%% of cycles, gaps after 15%% of beats", case_name[cases[i]], ready_percent);
+      send_case(cases[i]);
+      wait_stripes(stripes_opened, 40000, {case_name[cases[i]], " with random m_axis_tready"});
+
+      ready_mode = READY_TOGGLE;
+      gap_percent = 25;
+      $display("%s with m_axis_tready toggling, gaps after 25%% of beats", case_name[cases[i]]);
+      send_case(cases[i]);
+      wait_stripes(stripes_opened, 40000, {case_name[cases[i]], " with m_axis_tready toggling"});
+    end
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    check_errors(32'h0, "after the widths");
+  endtask
+
+  // the rise and fall of rst_pix_n at planned times
+  task automatic pix_reset_at(real fall_ns, real low_ns);
+    #(fall_ns);
+    rst_pix_n = 1'b0;
+    #(low_ns);
+    rst_pix_n = 1'b1;
+  endtask
+
+  // commit written in clk_pix reset, around its release and around its assertion
+  task automatic test_commit_in_reset();
+    logic [31:0] status;
+    logic [31:0] errors;
+    real access;
+    real start;
+    real fourth_edge;
+    real fall;
+    int reads;
+    int busy_reads;
+    int dropped;
+    int refused;
+    bit applied;
+    bit done;
+    watchdog_deadline_ns = $realtime + 250000.0;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    commit_case(S64_A, "s64_a");
+    send_case(S64_A);
+    wait_stripes(stripes_opened, 10000, "stripe before the resets");
+    stage_case(S64_B);
+
+    // write the commit and read STATUS while clk_pix is held in reset
+    @(posedge clk_pix);
+    fork
+      pix_reset(400);
+      begin
+        #(25.0);
+        busy_reads = 0;
+        for (int i = 0; i < 3; i++) begin
+          cfg_read(ADDR_STATUS, status);
+          busy_reads += status == STATUS_COMMIT_BUSY;
+        end
+        commit_request();
+        access = ack_rise_time - pix_fall_time;
+        check_errors(ERROR_REFUSED_BUSY, "commit written while clk_pix is in reset");
+        for (int i = 0; i < 3; i++) begin
+          cfg_read(ADDR_STATUS, status);
+          busy_reads += status == STATUS_COMMIT_BUSY;
+        end
+        if (rst_pix_n !== 1'b0) begin
+          report_error("clk_pix reset ended before the reads in reset were done");
+        end
+        if (busy_reads != 6) begin
+          report_error($sformatf("STATUS reads COMMIT_BUSY alone in %0d of 6 reads while clk_pix is in reset", busy_reads));
+        end else begin
+          $display("commit written %0.1f ns into clk_pix reset; STATUS reads COMMIT_BUSY in all 6 reads in reset", access);
+        end
+      end
+    join
+    wait_commit_within("after the long clk_pix reset", reads);
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS after the long clk_pix reset");
+    check_reset_set("stripe after the refused commit");
+    wait_commit_within("after the probe", reads);
+    commit_request();
+    wait_commit_within("commit after the refused one", reads);
+    check_errors(32'h0, "commit after the refused one");
+    send_case(S64_B);
+    wait_stripes(stripes_opened, 10000, "stripe on the later commit");
+
+    // sweep the commit across the release of rst_pix_n
+    refused = 0;
+    for (int k = 0; k < 22; k++) begin
+      start = -24.0 + 3.3 * real'(k);
+      fork
+        pix_reset_at(2.0, 80.0 + 0.37 * real'(k));
+        begin
+          #(82.0 + 0.37 * real'(k) + start);
+          commit_request();
+        end
+      join
+      access = ack_rise_time - pix_rise_time;
+      wait_pix_cycles(10);
+      cfg_read(ADDR_ERROR, errors);
+      $display("release sweep: write performed %0.1f ns (%0.2f clk_cfg cycles) from the rise of rst_pix_n: %s",
+               access, access / 5.0, pick(errors == 32'h0, "accepted with no flag", "refused and flagged"));
+      if (errors == ERROR_REFUSED_BUSY) begin
+        refused++;
+        check_not_applied($sformatf("commit refused %0.1f ns from the rise of rst_pix_n", access), applied);
+        wait_commit_within("after the refused commit", reads);
+        commit_request();
+        wait_commit_within("commit after the refused one", reads);
+        check_errors(32'h0, "commit after the refused one");
+        send_case(S64_B);
+        wait_stripes(stripes_opened, 10000, "stripe on the later commit");
+      end else if (errors == 32'h0) begin
+        wait_commit_within("accepted commit", reads);
+        send_case(S64_B);
+        wait_stripes_within(stripes_opened, 3000, done);
+        if (!done) begin
+          report_error($sformatf("commit performed %0.1f ns from the rise of rst_pix_n was accepted without COMMIT_REFUSED_BUSY and is not active",
+                                 access));
+          @(posedge clk_pix);
+          pix_reset(4);
+        end
+      end else begin
+        report_error($sformatf("commit performed %0.1f ns from the rise of rst_pix_n: ERROR reads %h", access, errors));
+      end
+    end
+    $display("release sweep: %0d commits refused and flagged, %0d accepted", refused, 22 - refused);
+    check_errors(32'h0, "after the release sweep");
+
+    // sweep the commit across the assertion of rst_pix_n
+    dropped = 0;
+    for (int k = 0; k < 16; k++) begin
+      start = -30.0 + 3.1 * real'(k);
+      fork
+        pix_reset_at(40.0 + 0.29 * real'(k), 60.0);
+        begin
+          @(negedge rst_pix_n);
+          repeat (4) @(posedge clk_pix);
+          fourth_edge = $realtime;
+        end
+        begin
+          #(40.0 + 0.29 * real'(k) + start);
+          commit_request();
+        end
+      join
+      fall = pix_fall_time;
+      access = ack_rise_time - fall;
+      wait_pix_cycles(10);
+      cfg_read(ADDR_ERROR, errors);
+      wait_commit_within("commit across the assertion", reads);
+      check_not_applied($sformatf("assertion sweep, write at %0.1f ns", access), applied);
+      if (errors != 32'h0 && errors != ERROR_REFUSED_BUSY) begin
+        report_error($sformatf("commit performed %0.1f ns from the fall of rst_pix_n: ERROR reads %h", access, errors));
+      end
+      if (errors == 32'h0 && access > fourth_edge - fall) begin
+        dropped++;
+      end
+      $display("assertion sweep: write performed %0.1f ns from the fall of rst_pix_n, registers reset from %0.1f ns: %s, COMMIT_BUSY low after %0d reads, %s",
+               access, fourth_edge - fall, pick(errors == 32'h0, "accepted with no flag", "refused and flagged"), reads,
+               pick(applied, "APPLIED after the reset", "not active after the reset"));
+    end
+
+    // Report the commits that the pixel side dropped in its reset: no register tells them from applied ones.
+    $display("assertion sweep: %0d commits performed while the pixel registers were in reset were accepted with no flag and dropped",
+             dropped);
+    check_errors(32'h0, "after the assertion sweep");
+  endtask
+
+  // Pulse rst_pix_n low for three clk_pix periods, starting at a phase after a clk_cfg edge.
+  task automatic pix_pulse(real phase_ns);
+    real low_time;
+    int cfg_edges;
+    int pix_edges;
+    @(posedge clk_cfg);
+    #(phase_ns);
+    cfg_edges = cfg_edge_count;
+    pix_edges = pix_cycle;
+    rst_pix_n = 1'b0;
+    low_time = $realtime;
+
+    // stop the stream at edge 4
+    fork
+      begin
+        repeat (4) @(posedge clk_pix);
+        stream_abort = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk_pix);
+    #(3.0 * period_ns + 0.02 - ($realtime - low_time));
+    rst_pix_n = 1'b1;
+    $display("clk_pix reset pulse %0.1f ns after a clk_cfg edge, %0.3f ns long, over %0d clk_pix edges and %0d clk_cfg edges",
+             phase_ns, $realtime - low_time, pix_cycle - pix_edges, cfg_edge_count - cfg_edges);
+    repeat (3) @(posedge clk_pix);
+    stream_abort = 1'b0;
+  endtask
+
+  // shortest clk_pix reset while a commit waits for the stripe to close
+  task automatic test_short_reset();
+    real phases [6];
+    logic [31:0] status;
+    int reads;
+    phases = '{0.3, 1.1, 1.9, 2.7, 3.5, 4.3};
+    watchdog_deadline_ns = $realtime + 150000.0;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    foreach (phases[i]) begin
+      commit_case(S64_A, "s64_a");
+      stage_case(S64_B);
+      fork
+        send_case(S64_A);
+        begin
+          wait_pixels_sent(100);
+          commit_request();
+          cfg_read(ADDR_STATUS, status);
+          if (status != (STATUS_COMMIT_BUSY | STATUS_STRIPE_OPEN)) begin
+            report_error($sformatf("STATUS %h after a commit during the stripe, expected %h", status,
+                                   STATUS_COMMIT_BUSY | STATUS_STRIPE_OPEN));
+          end
+          check_errors(32'h0, "commit waiting for the stripe");
+          wait_pixels_sent(600);
+          pix_pulse(phases[i]);
+        end
+      join
+      wait_commit_within("commit open at the pulse", reads);
+      $display("COMMIT_BUSY low after %0d STATUS reads", reads);
+      check_errors(32'h0, "after the pulse");
+      wait_pix_cycles(200);
+      check_reset_set($sformatf("stripe after the pulse at %0.1f ns", phases[i]));
+      wait_commit_within("after the probe", reads);
+    end
+  endtask
+
+  // the four directed cases in one run, each with its own verdict
+  task automatic test_directed();
+    string names [4];
+    int errors_before;
+    names = '{"back_to_back", "widths", "commit_in_reset", "short_reset"};
+    foreach (names[i]) begin
+      errors_before = error_count;
+      $display("case %s", names[i]);
+      case (names[i])
+        "back_to_back": test_back_to_back();
+        "widths": test_widths();
+        "commit_in_reset": test_commit_in_reset();
+        default: test_short_reset();
+      endcase
+      $display("case %s: %s, %0d errors", names[i], pick(error_count == errors_before, "pass", "FAIL"), error_count - errors_before);
+    end
+  endtask
+
   // main sequence
   initial begin : main
     logic [31:0] id;
@@ -1823,6 +2345,11 @@ module dms_tb;
     case_name[S64_H8] = "s64_h8";
     case_name[EDGES] = "edges";
     case_name[S1280_C] = "s1280_c";
+    case_name[W65_A] = "w65_a";
+    case_name[W66_B] = "w66_b";
+    case_name[W68_C] = "w68_c";
+    case_name[W69_A] = "w69_a";
+    case_name[W70_B] = "w70_b";
     watchdog_deadline_ns = 150000.0;
     $display("test %s, seed %0d, clk_pix period %0.3f ns", test_name, seed, period_ns);
 
@@ -1857,6 +2384,11 @@ module dms_tb;
       "commit_stripe": test_commit_stripe();
       "geometry": test_geometry();
       "registers": test_registers();
+      "back_to_back": test_back_to_back();
+      "widths": test_widths();
+      "commit_in_reset": test_commit_in_reset();
+      "short_reset": test_short_reset();
+      "directed": test_directed();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 

@@ -274,6 +274,7 @@ def make_raw(width, height, cfa, seed, kinds=None, painter=None):
 
 SMALL_KINDS = ["gradient", "column_stripes", "saturated", "diagonal_edge", "black"]
 SMALL_KINDS_2 = ["horizontal_edge", "checker", "vertical_edge", "row_stripes", "texture", "saturated"]
+WORD_END_KINDS = ["texture", "checker", "column_stripes"]
 
 
 def case_list():
@@ -287,6 +288,13 @@ def case_list():
         ("s64_h8", make_raw(64, 8, 2, 15, SMALL_KINDS_2), dict(set_a(64, 8), CFA=2)),
         ("edges", make_raw(96, 16, 0, 16, painter=edges_scene), set_a(96, 16)),
         ("s1280_c", make_raw(1280, 8, 3, 17), set_c(1280, 8)),
+
+        # widths 65 to 70 with 67 above give every remainder of the 5- and 6-pixel words
+        ("w65_a", make_raw(65, 12, 0, 18, WORD_END_KINDS), set_a(65, 12)),
+        ("w66_b", make_raw(66, 10, 1, 19, SMALL_KINDS), set_b(66, 10)),
+        ("w68_c", make_raw(68, 14, 3, 20, WORD_END_KINDS), set_c(68, 14)),
+        ("w69_a", make_raw(69, 11, 2, 21, SMALL_KINDS_2), dict(set_a(69, 11), CFA=2)),
+        ("w70_b", make_raw(70, 16, 1, 22, WORD_END_KINDS), set_b(70, 16)),
     ]
 
 
