@@ -257,10 +257,11 @@ Registers
    * - 0x00C
      - ``ERROR``
      - R, clear on read
-     - 4:0
+     - 5:0
      - 0
      - bit 0 ``TLAST_EARLY``, 1 ``TLAST_MISSING``, 2 ``TUSER_IN_STRIPE``,
-       3 ``COMMIT_REFUSED_BUSY``, 4 ``COMMIT_REFUSED_GEOMETRY``
+       3 ``COMMIT_REFUSED_BUSY``, 4 ``COMMIT_REFUSED_GEOMETRY``,
+       5 ``COMMIT_DROPPED``
    * - 0x010
      - ``WIDTH``
      - RW
@@ -427,6 +428,11 @@ that meet are these:
    * - Commit written while ``clk_pix`` is in reset
      - refused, ``COMMIT_REFUSED_BUSY`` set; ``COMMIT_BUSY`` reads 1 while the
        pixel domain is in reset, as seen through its synchronizer
+   * - Commit written after ``rst_pix_n`` falls but before the reset is seen
+       on ``clk_cfg`` (up to 3 ``clk_pix`` and 3 ``clk_cfg`` cycles)
+     - accepted, then closed unapplied when the reset is seen, with
+       ``COMMIT_DROPPED`` set; the same holds for any commit still open
+       when the reset is seen
 
 Resets
 ------

@@ -156,6 +156,7 @@ module cfg_regs
   logic     accept;
   logic     refused_busy;
   logic     refused_geometry;
+  logic     dropped;
   params_t  staged_set;
 
   assign staged_set = to_params(staged);
@@ -167,6 +168,10 @@ module cfg_regs
   assign accept = commit_write && !busy && geometry_ok;
   assign refused_busy = commit_write && busy;
   assign refused_geometry = commit_write && !geometry_ok;
+
+  // A commit accepted just before a pixel reset reached this side is closed
+  // unapplied, so flag it for software to commit again.
+  assign dropped = commit_request && !commit_ack && pix_restart;
 
   // The request drops without an acknowledge when the pixel side restarts,
   // because that side forgets any request it saw before its reset.
@@ -193,10 +198,10 @@ module cfg_regs
   end
 
   // error flags, a set wins over the clear of a read
-  logic [4:0] error;
-  logic [4:0] error_events;
+  logic [5:0] error;
+  logic [5:0] error_events;
 
-  assign error_events = {refused_geometry, refused_busy, stripe_errors};
+  assign error_events = {dropped, refused_geometry, refused_busy, stripe_errors};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,7 +221,7 @@ module cfg_regs
     case (port_index)
       INDEX_ID: read_value = ID;
       INDEX_STATUS: read_value = {30'd0, stripe_open, busy};
-      INDEX_ERROR: read_value = {27'd0, error};
+      INDEX_ERROR: read_value = {26'd0, error};
       default: begin
         if (port_index >= 10'(STAGED_FIRST) && port_index < 10'(STAGED_FIRST + STAGED_WORDS)) begin
           read_value = staged[5'(port_index - 10'(STAGED_FIRST))];
