@@ -246,6 +246,73 @@ changed the specification or the RTL as stated.
        store holds.
      - Model comparison in every bench run.
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements raised five cases. Each
+was turned into a directed test or a timing constraint and run on the design.
+Four held already, and one changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - A source with no gap between stripes offers the next stripe's TUSER
+       beat in the cycle after the last pixel. Taken before the previous
+       stripe closes, it would raise ``TUSER_IN_STRIPE`` and the rest of the
+       stripe would be dropped.
+     - Held already: ``pix_in`` counts the stripe at the port and masks
+       ``s_axis_tready`` in the cycle after the last pixel, so no beat of the
+       next stripe is taken before the close.
+     - Bench ``directed`` (nine back-to-back stripes on changing sets), and
+       the port beat count in every run.
+   * - V2
+     - high
+     - With a width that is not a multiple of the packing, the lagging
+       ``rb_refine`` read of the raw store shifts against the write and the
+       green reads, and two accesses would meet on one macro.
+     - Held already: the lagging read waits one beat for a free port and
+       lands in a next-word register.
+     - Bench ``directed``: widths 65 to 70 cover every remainder modulo 5
+       and 6, bit-exact under backpressure. A port checker outside the
+       bench found no double access.
+   * - V3
+     - high
+     - A commit written while the pixel domain is in reset, or just after,
+       would be accepted and lost.
+     - Held in and after the reset: ``COMMIT_BUSY`` includes the pixel reset
+       as seen on ``clk_cfg``, so such a commit is refused and flagged. The
+       sweep across the fall of ``rst_pix_n`` found commits accepted in the
+       synchronizer's window and dropped without a flag. ``COMMIT_DROPPED``
+       (``ERROR`` bit 5) now reports every open commit that a pixel reset
+       closes.
+     - Bench ``directed`` (sweeps across the fall and the release of
+       ``rst_pix_n``) and ``commit_pix``.
+   * - V4
+     - medium
+     - The neighbours' trees arrive near 340 ps, later than this block's, so
+       ``m_axis_tready`` has about 40 to 60 ps less setup time and the pixel
+       outputs less hold time than a budget against the block's own mean
+       shows.
+     - ``constraints/func.sdc`` adds 60 ps at SS (45 at TT, 35 at FF) to the
+       pixel input setup budgets and the pixel output hold budgets. The
+       clock check holds the tree's SS mean at 280 ps or more.
+     - Sign-off's timing at every corner; ``make check-clock``.
+   * - V5
+     - medium
+     - A clk_pix reset of three cycles can miss every ``clk_cfg`` edge, so a
+       waiting commit would be copied after the reset.
+     - Held already: the restart flag stays set until the request has
+       fallen, so no request older than the reset is copied.
+     - Bench ``directed``: three-cycle pulses at six phases of ``clk_cfg``.
+
 State
 -----
 
