@@ -281,8 +281,9 @@ Four held already, and one changed the RTL.
      - Held already: the lagging read waits one beat for a free port and
        lands in a next-word register.
      - Bench ``directed``: widths 65 to 70 cover every remainder modulo 5
-       and 6, bit-exact under backpressure. A port checker outside the
-       bench found no double access.
+       and 6, bit-exact under backpressure. A port checker bound into the
+       stores, run once beside the bench and not kept, found no double
+       access.
    * - V3
      - high
      - A commit written while the pixel domain is in reset, or just after,
