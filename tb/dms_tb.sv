@@ -24,6 +24,13 @@ module dms_tb;
   localparam logic [31:0] ERROR_TUSER_IN_STRIPE = 32'h04;
   localparam logic [31:0] ERROR_REFUSED_BUSY = 32'h08;
   localparam logic [31:0] ERROR_REFUSED_GEOMETRY = 32'h10;
+  localparam logic [31:0] ERROR_COMMIT_DROPPED = 32'h20;
+  localparam logic [31:0] ERROR_DEFINED = 32'h3F;
+
+  // COMMIT_DROPPED expected after a clk_pix reset
+  localparam int DROP_NEVER = 0;
+  localparam int DROP_ALWAYS = 1;
+  localparam int DROP_EITHER = 2;
 
   // test cases
   localparam int CASE_COUNT = 13;
@@ -836,6 +843,9 @@ module dms_tb;
   task automatic check_errors(logic [31:0] expected, string what);
     logic [31:0] data;
     cfg_read(ADDR_ERROR, data);
+    if ((data & ~ERROR_DEFINED) != 0) begin
+      report_error($sformatf("%s: ERROR reads %h, bits above 5 set", what, data));
+    end
     if (data !== expected) begin
       report_error($sformatf("%s: ERROR reads %h, expected %h", what, data, expected));
     end else begin
@@ -844,6 +854,44 @@ module dms_tb;
     cfg_read(ADDR_ERROR, data);
     if (data !== 32'h0) begin
       report_error($sformatf("%s: ERROR reads %h after a read, expected it cleared", what, data));
+    end
+  endtask
+
+  // read ERROR after a clk_pix reset: bit 5 as the rule asks, the other bits exactly
+  task automatic check_dropped(logic [31:0] others, int rule, string what, output bit dropped);
+    logic [31:0] data;
+    cfg_read(ADDR_ERROR, data);
+    dropped = (data & ERROR_COMMIT_DROPPED) != 0;
+    if ((data & ~ERROR_DEFINED) != 0) begin
+      report_error($sformatf("%s: ERROR reads %h, bits above 5 set", what, data));
+    end
+    if ((data & ~ERROR_COMMIT_DROPPED) !== others) begin
+      report_error($sformatf("%s: ERROR reads %h, expected %h besides COMMIT_DROPPED", what, data, others));
+    end
+    if (rule == DROP_ALWAYS && !dropped) begin
+      report_error($sformatf("%s: ERROR reads %h, expected COMMIT_DROPPED for the commit open at the reset", what, data));
+    end else if (rule == DROP_NEVER && dropped) begin
+      report_error($sformatf("%s: ERROR reads %h, COMMIT_DROPPED set with no commit open at the reset", what, data));
+    end else begin
+      $display("%s: fault bits %h, COMMIT_DROPPED %s", what, data,
+               pick(rule == DROP_ALWAYS, "expected", pick(rule == DROP_NEVER, "not expected", "allowed")));
+    end
+    cfg_read(ADDR_ERROR, data);
+    if (data !== 32'h0) begin
+      report_error($sformatf("%s: ERROR reads %h after a read, expected it cleared", what, data));
+    end
+  endtask
+
+  // Poll STATUS until it shows no commit open or rst_pix_n falls. Only a read performed before the
+  // fall counts as closed, because COMMIT_BUSY reads 1 once the reset is seen on clk_cfg.
+  task automatic status_until_fall(output bit closed);
+    logic [31:0] status;
+    real start_fall;
+    start_fall = pix_fall_time;
+    closed = 1'b0;
+    while (rst_pix_n && pix_fall_time == start_fall && !closed) begin
+      cfg_read(ADDR_STATUS, status);
+      closed = (status & STATUS_COMMIT_BUSY) == 0 && (pix_fall_time == start_fall || ack_rise_time < pix_fall_time);
     end
   endtask
 
@@ -1573,6 +1621,11 @@ module dms_tb;
     int other;
     int closed_before;
     int pixels;
+    int rule;
+    int drops;
+    bit held_done;
+    bit closed;
+    bit dropped;
     real close_time;
     offsets = '{-300.0, -20.0, -12.0, -6.0, -2.0, 1.0, 3.0, 6.0, 9.0, 13.0, 17.0, 22.0, 28.0, 35.0, 45.0, 55.0, 65.0};
     pixels = case_width[S64_A] * case_height[S64_A];
@@ -1592,10 +1645,13 @@ module dms_tb;
     wait_commit_idle("commit at stripe close");
     $display("STATUS.COMMIT_BUSY read low %0.1f ns after the stripe closed", $realtime - close_time);
     active = S64_B;
+    drops = 0;
 
     foreach (offsets[i]) begin
       other = active == S64_A ? S64_B : S64_A;
       closed_before = stripes_completed;
+      held_done = 1'b0;
+      closed = 1'b0;
       $display("%s reset %0.1f ns from the close of the stripe that holds the commit of %s",
                pixel_domain ? "clk_pix" : "clk_cfg", offsets[i], case_name[other]);
       fork
@@ -1603,6 +1659,13 @@ module dms_tb;
         begin
           wait_pixels_sent(1);
           commit_held(other, "commit held by a stripe");
+          held_done = 1'b1;
+        end
+
+        // watch the held commit close between the stripe's close and the reset
+        if (pixel_domain) begin
+          wait (held_done && (stripes_completed != closed_before || !rst_pix_n));
+          status_until_fall(closed);
         end
         begin
           if (offsets[i] < 0.0) begin
@@ -1626,8 +1689,17 @@ module dms_tb;
       wait_stripes(stripes_opened, 10000, "stripe across the reset");
 
       if (pixel_domain) begin
-        // the active set is back at reset values, so commit a known one again
+        // A commit whose stripe the reset abandoned was never copied, so it must be reported dropped.
+        // After the stripe closed it may have been applied, unless STATUS showed it closed before the fall.
         wait_commit_idle("after clk_pix reset");
+        wait_cfg_cycles(12);
+        rule = stripes_completed == closed_before ? DROP_ALWAYS : closed ? DROP_NEVER : DROP_EITHER;
+        check_dropped(32'h0, rule, $sformatf("clk_pix reset %0.1f ns from the close, %s", offsets[i],
+                      pick(stripes_completed == closed_before, "stripe abandoned",
+                           pick(closed, "commit seen closed before the fall", "commit open at the last read"))), dropped);
+        drops += dropped;
+
+        // the active set is back at reset values, so commit a known one again
         active = random_below(2) == 0 ? S64_A : S64_B;
         commit_case(active, "commit after clk_pix reset");
         send_stripe(S64_A, active, NO_CASE);
@@ -1640,6 +1712,9 @@ module dms_tb;
         $display("the stripe after the reset ran on %s", case_name[active]);
       end
       check_errors(32'h0, "after the reset");
+    end
+    if (pixel_domain) begin
+      $display("%0d of %0d clk_pix resets reported a dropped commit", drops, $size(offsets));
     end
   endtask
 
@@ -1902,6 +1977,35 @@ module dms_tb;
         wait_stripes(stripes_opened, 10000, "gray stripe");
       end
     end
+
+    // hold a commit open in a stalled stripe, refuse a second one, then reset clk_pix
+    commit_case(S64_A, "s64_a");
+    stage_case(S64_B);
+    fork
+      send_case(S64_A);
+      begin
+        wait_pixels_sent(100);
+        ready_mode = READY_LOW;
+        commit_request();
+        commit_request();
+        cfg_expect(ADDR_STATUS, STATUS_COMMIT_BUSY | STATUS_STRIPE_OPEN, "commit held open by a stalled stripe");
+        @(posedge clk_pix);
+        pix_reset(4);
+      end
+    join
+    ready_mode = READY_HIGH;
+    send_after_pix_reset("reset with a commit open");
+    wait_commit_idle("after the clk_pix reset");
+    wait_cfg_cycles(12);
+    check_errors(ERROR_REFUSED_BUSY | ERROR_COMMIT_DROPPED, "refused commit and a clk_pix reset with one open");
+
+    // reset clk_pix again with no commit open
+    @(posedge clk_pix);
+    pix_reset(4);
+    wait_commit_idle("after the clk_pix reset with no commit open");
+    wait_cfg_cycles(12);
+    check_errors(32'h0, "clk_pix reset with no commit open");
+
     wait_cfg_cycles(4);
     cfg_expect(ADDR_STATUS, 32'h0, "STATUS after the stripe");
     check_errors(32'h0, "end of register tests");
@@ -2118,7 +2222,11 @@ module dms_tb;
     int busy_reads;
     int dropped;
     int refused;
+    int closed_count;
+    int open_count;
+    real performed;
     bit applied;
+    bit closed;
     bit done;
     watchdog_deadline_ns = $realtime + 250000.0;
     ready_mode = READY_HIGH;
@@ -2210,8 +2318,12 @@ module dms_tb;
 
     // sweep the commit across the assertion of rst_pix_n
     dropped = 0;
+    refused = 0;
+    closed_count = 0;
+    open_count = 0;
     for (int k = 0; k < 16; k++) begin
       start = -30.0 + 3.1 * real'(k);
+      closed = 1'b0;
       fork
         pix_reset_at(40.0 + 0.29 * real'(k), 60.0);
         begin
@@ -2222,28 +2334,53 @@ module dms_tb;
         begin
           #(40.0 + 0.29 * real'(k) + start);
           commit_request();
+          performed = ack_rise_time;
+          status_until_fall(closed);
         end
       join
       fall = pix_fall_time;
-      access = ack_rise_time - fall;
-      wait_pix_cycles(10);
+      access = performed - fall;
+      wait_cfg_cycles(12);
       cfg_read(ADDR_ERROR, errors);
       wait_commit_within("commit across the assertion", reads);
       check_not_applied($sformatf("assertion sweep, write at %0.1f ns", access), applied);
-      if (errors != 32'h0 && errors != ERROR_REFUSED_BUSY) begin
-        report_error($sformatf("commit performed %0.1f ns from the fall of rst_pix_n: ERROR reads %h", access, errors));
-      end
-      if (errors == 32'h0 && access > fourth_edge - fall) begin
-        dropped++;
-      end
-      $display("assertion sweep: write performed %0.1f ns from the fall of rst_pix_n, registers reset from %0.1f ns: %s, COMMIT_BUSY low after %0d reads, %s",
-               access, fourth_edge - fall, pick(errors == 32'h0, "accepted with no flag", "refused and flagged"), reads,
-               pick(applied, "APPLIED after the reset", "not active after the reset"));
-    end
+      wait_cfg_cycles(12);
+      check_errors(32'h0, "probe reset with no commit open");
 
-    // Report the commits that the pixel side dropped in its reset: no register tells them from applied ones.
-    $display("assertion sweep: %0d commits performed while the pixel registers were in reset were accepted with no flag and dropped",
-             dropped);
+      // Every commit is refused, applied or dropped. One performed after the fall is either refused
+      // or dropped, and one performed before it, with no commit open, is accepted.
+      if (errors == ERROR_REFUSED_BUSY) begin
+        refused++;
+        if (access < 0.0) begin
+          report_error($sformatf("commit performed %0.1f ns before the fall of rst_pix_n, with no commit open, was refused", -access));
+        end
+      end else if (errors == ERROR_COMMIT_DROPPED) begin
+        dropped++;
+        if (closed) begin
+          report_error($sformatf("commit performed %0.1f ns from the fall of rst_pix_n: COMMIT_DROPPED set, but STATUS showed it closed before the fall",
+                                 access));
+        end
+      end else if (errors == 32'h0) begin
+        if (access > 0.0) begin
+          report_error($sformatf("commit performed %0.1f ns after the fall of rst_pix_n was accepted and lost without COMMIT_DROPPED",
+                                 access));
+        end else if (closed) begin
+          closed_count++;
+        end else begin
+          open_count++;
+        end
+      end else begin
+        report_error($sformatf("commit performed %0.1f ns from the fall of rst_pix_n: ERROR reads %h, expected %h, %h or 0",
+                               access, errors, ERROR_REFUSED_BUSY, ERROR_COMMIT_DROPPED));
+      end
+      $display("assertion sweep: write performed %0.1f ns from the fall of rst_pix_n, registers reset from %0.1f ns: ERROR %h, %s, COMMIT_BUSY low after %0d reads, %s",
+               access, fourth_edge - fall, errors,
+               pick(errors == ERROR_REFUSED_BUSY, "refused", pick(errors == ERROR_COMMIT_DROPPED, "dropped",
+                    pick(closed, "applied and closed before the fall", "accepted with no flag, open at the fall"))),
+               reads, pick(applied, "APPLIED after the reset", "not active after the reset"));
+    end
+    $display("assertion sweep: %0d refused, %0d dropped, %0d closed before the fall, %0d performed before the fall, open at it and ERROR clear",
+             refused, dropped, closed_count, open_count);
     check_errors(32'h0, "after the assertion sweep");
   endtask
 
@@ -2304,7 +2441,8 @@ module dms_tb;
       join
       wait_commit_within("commit open at the pulse", reads);
       $display("COMMIT_BUSY low after %0d STATUS reads", reads);
-      check_errors(32'h0, "after the pulse");
+      wait_cfg_cycles(12);
+      check_errors(ERROR_COMMIT_DROPPED, "after the pulse");
       wait_pix_cycles(200);
       check_reset_set($sformatf("stripe after the pulse at %0.1f ns", phases[i]));
       wait_commit_within("after the probe", reads);
