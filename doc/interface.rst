@@ -431,8 +431,10 @@ that meet are these:
    * - Commit written after ``rst_pix_n`` falls but before the reset is seen
        on ``clk_cfg`` (up to 3 ``clk_pix`` and 3 ``clk_cfg`` cycles)
      - accepted, then closed unapplied when the reset is seen, with
-       ``COMMIT_DROPPED`` set; the same holds for any commit still open
-       when the reset is seen
+       ``COMMIT_DROPPED`` set; the same holds for any commit whose
+       acknowledge has not yet been seen on ``clk_cfg`` when the reset is
+       seen, while a commit already acknowledged counts as applied and
+       leaves the flag clear
 
 Resets
 ------
