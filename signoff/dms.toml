@@ -37,6 +37,33 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack", "u_cfg_cdc.error_flag", "u_cfg_cdc.restart", "u_cfg_cdc.u_error_sync.q",
+        "u_cfg_regs.commit_request", "u_pipe_ctrl.stripe_open", "u_cfg_reset.rst"]
+reason = "levels of the commit and error handshakes, the stripe status and the clk_cfg reset, each held until the other side has seen it, into sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_pix_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset port, synchronized for assertion and release in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous reset port, synchronized for assertion and release in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.committed"]
+to = ["u_cfg_cdc.params"]
+reason = "the committed bank is frozen while a commit is open, and the active bank loads it only when the synchronized request enables the copy"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -49,3 +76,8 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 
 [power]
 workload = "test=workload"
+# Feed each rail at points that stand in for the chip's bumps, one a rail on
+# every fifth M9 strap (54 um) and every 50 um along it, the two rails offset
+# by 18.4 um. The plan gives no bump map, so this pitch is an assumption.
+sources.VDD = [["M9", 31.12, 35.0], ["M9", 31.12, 85.0], ["M9", 31.12, 135.0], ["M9", 85.12, 35.0], ["M9", 85.12, 85.0], ["M9", 85.12, 135.0], ["M9", 139.12, 35.0], ["M9", 139.12, 85.0], ["M9", 139.12, 135.0], ["M9", 193.12, 35.0], ["M9", 193.12, 85.0], ["M9", 193.12, 135.0], ["M9", 247.12, 35.0], ["M9", 247.12, 85.0], ["M9", 247.12, 135.0], ["M9", 301.12, 35.0], ["M9", 301.12, 85.0], ["M9", 301.12, 135.0]]
+sources.VSS = [["M9", 49.52, 35.0], ["M9", 49.52, 85.0], ["M9", 49.52, 135.0], ["M9", 103.52, 35.0], ["M9", 103.52, 85.0], ["M9", 103.52, 135.0], ["M9", 157.52, 35.0], ["M9", 157.52, 85.0], ["M9", 157.52, 135.0], ["M9", 211.52, 35.0], ["M9", 211.52, 85.0], ["M9", 211.52, 135.0], ["M9", 265.52, 35.0], ["M9", 265.52, 85.0], ["M9", 265.52, 135.0], ["M9", 319.52, 35.0], ["M9", 319.52, 85.0], ["M9", 319.52, 135.0]]
