@@ -82,3 +82,12 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      -
      - 12,880, 53.65% at floorplan
+   * - `8 <r08_placement_frozen_rtl.rst>`_
+     - ``daefc4d``
+     - placement
+     - 15.8
+     - 0.0
+     - -7.6
+     -
+     -
+     - 12,892 (85,976 cells), 53.99% at floorplan
