@@ -5,7 +5,9 @@ The DMS partition turns a stripe of raw Bayer pixels into denoised YCbCr at one
 pixel per ``clk_pix`` cycle. Two copies sit in the camera control unit, one per
 eye, between the raw front end on the west and color and tone processing on the
 east. The block is one hardened level, ``dms``, closed flat in ASAP7 at 1.1 GHz
-with 24 single-port ``fakeram_256x64`` macros.
+with 24 single-port ``fakeram_256x64`` macros. Because it has no hardened
+level below it, sign-off times it flat as one netlist, and no timing run across
+a hierarchy is needed.
 
 The line-memory window with register chains on each memory output, the
 threshold-gated choice of interpolation direction, color-difference
@@ -158,11 +160,11 @@ Die size
 ~~~~~~~~
 
 The core is a 2:1 rectangle sized so that standard cells and macros fill 54% of
-it, measured on the synthesized netlist after scan replacement at
-``LUMA_TAPS`` = 13: 12,637 um2 of cells and 16,854 um2 of macros give a core of
-331.56 x 165.78 um in a die of 340.2 x 170.1 um (53.65%). The macro bands take
-42 um at the north and south edges, which leaves a center band of about 80 um
-for the logic.
+it, measured on the synthesized netlist after scan replacement. On the frozen
+RTL at ``LUMA_TAPS`` = 13, 12,632 um2 of cells and 16,854 um2 of macros give a
+core of 330.48 x 165.24 um in a die of 339.12 x 169.56 um (53.99%, run 8 in
+``runs/``). The macro bands take 42 um at the north and south edges, which
+leaves a center band of about 70 um for the logic.
 
 Size
 ~~~~
@@ -170,7 +172,7 @@ Size
 The first synthesis at ``LUMA_TAPS`` = 25 gave 90,322 standard cells, and
 ``LUMA_TAPS`` = 13 gave 79,768, the count nearest the planned 50,000 cells. The
 pipeline stages that placement called for, and the area script of the mapper,
-bring the trial netlist to 85,165 cells. The line stores with their packing,
+bring the frozen RTL to 85,102 cells after synthesis (run 8). The line stores with their packing,
 head and window registers take about 22,000 cells, ``var_blend`` about 20,500
 and ``luma_nr`` about 11,800.
 
