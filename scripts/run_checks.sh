@@ -23,28 +23,53 @@ check() {
   fi
 }
 
-# reference model and unit benches
-check model python3 -m unittest tests.test_model
-check unit_store bash tests/unit/store/run_tests.sh
-check unit_front bash tests/unit/front/run_tests.sh
-check unit_back python3 tests/unit/back/run_tests.py
-check unit_ctrl bash tests/unit/ctrl/run.sh
-check lint bash tests/unit/ctrl/lint.sh
+set_name=${1:-ci}
+case "$set_name" in
+  ci|signoff) ;;
+  *) echo "usage: scripts/run_checks.sh [ci|signoff]"; exit 1 ;;
+esac
 
-# sign-off on the sources: lock, design, testbench, coverage and mutants
-check signoff_function signoff run signoff/dms.toml -j 8 --out build/signoff/function --only lock,design,bench,coverage,mutants
+# checks that CI runs on every change
+ci_checks() {
+  # reference model and unit benches
+  check model python3 -m unittest tests.test_model
+  check unit_store bash tests/unit/store/run_tests.sh
+  check unit_front bash tests/unit/front/run_tests.sh
+  check unit_back python3 tests/unit/back/run_tests.py
+  check unit_ctrl bash tests/unit/ctrl/run.sh
+  check lint bash tests/unit/ctrl/lint.sh
 
-# flow through placement, then the early sign-off and the floorplan check
-check flow_place make place
-check flow_early make flow-early
-check flow_floorplan make flow-check
-check flow_floorplan_faults make flow-check-faults
+  # sign-off on the sources: lock, design, testbench, coverage and mutants
+  check signoff_function signoff run signoff/dms.toml -j 8 --out build/signoff/function --only lock,design,bench,coverage,mutants
 
-# own checks: four-state reset on RTL and netlist, threshold flavors, and their bad inputs
-check fourstate make check-fourstate
-check fourstate_netlist make check-fourstate-netlist
-check vt make check-vt
-check own_faults make check-faults-own
+  # flow through placement, then the early sign-off and the floorplan check
+  check flow_place make place
+  check flow_early make flow-early
+  check flow_floorplan make flow-check
+  check flow_floorplan_faults make flow-check-faults
+
+  # own checks: four-state reset on RTL and netlist, threshold flavors, and their bad inputs
+  check fourstate make check-fourstate
+  check fourstate_netlist make check-fourstate-netlist
+  check vt make check-vt
+  check own_faults make check-faults-own
+}
+
+# the whole block rebuilt to the GDS, sign-off in full and the own checks on the final layout
+signoff_checks() {
+  check flow_gds make gds pictures
+  check signoff signoff run signoff/dms.toml -j 8 --out build/signoff/dms
+  check flow_floorplan make flow-check
+  check clock_final make check-clock-final
+  check vt_final make check-vt CHECK_NETLIST=build/flow/6_final.v CHECK_PLACED=build/flow/6_final.odb
+  check scan make check-scan
+  check scan_faults make check-scan-faults
+  check fourstate make check-fourstate
+  check fourstate_netlist make check-fourstate-netlist CHECK_NETLIST=build/flow/6_final.v
+  check own_faults make check-faults-own
+}
+
+"${set_name}_checks"
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

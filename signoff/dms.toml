@@ -37,6 +37,17 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# bus bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "cfg_addr[0]", "cfg_addr[1]"]
+reason = "raw pixels are 12 bits in a 16-bit bus, and register addresses are word aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the output word carries three 10-bit samples in a 32-bit bus, and its top two bits are zero"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
