@@ -190,8 +190,8 @@ module var_blend
   logic [PLACE_BITS-1:0] place [1:LAST];
   logic [1:0]            hint [1:9];
   logic [3:0]            edge_flags [1:10];
-  logic [2:0][10:0]      middle_u [1:MIDDLE_LAST];
-  logic [2:0][11:0]      middle_diff [1:MIDDLE_LAST];
+  logic [MIDDLE_LAST:1][2:0][10:0] middle_u;
+  logic [MIDDLE_LAST:1][2:0][11:0] middle_diff;
 
   logic [24:0]           square_sum_h_1;
   logic [24:0]           square_carry_h_1;
