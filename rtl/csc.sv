@@ -65,11 +65,11 @@ module csc
 
   logic [2:0][RAW_BITS-1:0] color;
   logic [2:0][RAW_BITS-1:0] sample;
-  logic signed [PRODUCT_BITS-1:0] low_product [3][3];
-  logic signed [PRODUCT_BITS-1:0] high_product [3][3];
-  logic [SUM_BITS-1:0] row_sum [3];
-  logic [SUM_BITS-1:0] row_carry [3];
-  logic signed [SCALED_BITS-1:0] scaled [3];
+  logic [2:0][2:0][PRODUCT_BITS-1:0] low_product;
+  logic [2:0][2:0][PRODUCT_BITS-1:0] high_product;
+  logic [2:0][SUM_BITS-1:0] row_sum;
+  logic [2:0][SUM_BITS-1:0] row_carry;
+  logic [2:0][SCALED_BITS-1:0] scaled;
 
   assign color = {blue, green, red};
 
@@ -101,9 +101,11 @@ module csc
       logic [1:0][SUM_BITS-1:0] merged;
       logic [1:0][SUM_BITS-1:0] pair;
       logic [1:0][SUM_BITS-1:0] last;
-      low = compress(SUM_BITS'(low_product[row][0]), SUM_BITS'(low_product[row][1]), SUM_BITS'(low_product[row][2]));
-      high = compress(SUM_BITS'(high_product[row][0]) << HALF_BITS, SUM_BITS'(high_product[row][1]) << HALF_BITS,
-                      SUM_BITS'(high_product[row][2]) << HALF_BITS);
+      low = compress(SUM_BITS'($signed(low_product[row][0])), SUM_BITS'($signed(low_product[row][1])),
+                     SUM_BITS'($signed(low_product[row][2])));
+      high = compress(SUM_BITS'($signed(high_product[row][0])) << HALF_BITS,
+                      SUM_BITS'($signed(high_product[row][1])) << HALF_BITS,
+                      SUM_BITS'($signed(high_product[row][2])) << HALF_BITS);
       merged = compress(low[0], low[1], high[0]);
       pair = compress(merged[0], merged[1], high[1]);
       last = compress(pair[0], pair[1], SUM_BITS'($signed({params.csc_offset[row], 11'd1024})));
