@@ -47,10 +47,11 @@ proc gating {block} {
   return $found
 }
 
-# Measure every sink's latency at both corners, in ps, as the mean of its
-# early and late rising arrival. Fills sinks(iterm) with {clock slow fast}.
+# Measure every sink's latency at each corner of view_corners, in ps, as the
+# mean of its early and late rising arrival. Fills sinks(iterm) with
+# {clock slow fast ...} in the order of view_corners.
 proc measure_sinks {} {
-  global sinks
+  global sinks view_corners
   array unset sinks
   sta::worst_slack_cmd max
   foreach pin [all_registers -clock_pins] {
@@ -68,16 +69,20 @@ proc measure_sinks {} {
         }
       }
     }
-    if {![dict exists $times slow] || ![dict exists $times fast]} {
-      continue
+    set entry [list $clock]
+    foreach corner [dict keys $view_corners] {
+      if {![dict exists $times $corner]} {
+        break
+      }
+      lappend entry [expr {[tcl::mathop::+ {*}[dict get $times $corner]] / [llength [dict get $times $corner]]}]
     }
-    set sinks($iterm) [list $clock \
-      [expr {[tcl::mathop::+ {*}[dict get $times slow]] / [llength [dict get $times slow]]}] \
-      [expr {[tcl::mathop::+ {*}[dict get $times fast]] / [llength [dict get $times fast]]}]]
+    if {[llength $entry] == [dict size $view_corners] + 1} {
+      set sinks($iterm) $entry
+    }
   }
 }
 
-# Summarise the sinks of one clock at one corner (1 slow, 2 fast), macros
+# Summarise the sinks of one clock at one corner (a column of sinks), macros
 # included, as {count min mean max}.
 proc sink_spread {clock column} {
   global sinks
@@ -111,7 +116,7 @@ proc port_registers {} {
   return $found
 }
 
-# Mean register latency of a clock at a corner (1 slow, 2 fast), macros aside.
+# Mean register latency of a clock at a corner (a column of sinks), macros aside.
 proc register_mean {clock column} {
   global sinks
   set total 0.0
@@ -126,18 +131,23 @@ proc register_mean {clock column} {
 }
 
 # Write the insertion, skew and port register offsets of both clocks at
-# both corners, from the last measure_sinks.
+# every corner, from the last measure_sinks.
 proc clock_summary {report facing} {
-  global sinks
+  global sinks view_corners
+  set columns {}
+  set column 0
+  foreach process [dict values $view_corners] {
+    lappend columns $process [incr column]
+  }
   foreach clock {clk_pix clk_cfg} {
-    foreach {corner column} {SS 1 FF 2} {
+    foreach {corner column} $columns {
       lassign [sink_spread $clock $column] count low mean high
       puts $report [format "%-8s %s  %5d sinks  insertion min %6.1f mean %6.1f max %6.1f  skew %5.1f ps" \
         $clock $corner $count $low $mean $high [expr {$high - $low}]]
     }
   }
   foreach clock {clk_pix clk_cfg} {
-    foreach {corner column} {SS 1 FF 2} {
+    foreach {corner column} $columns {
       set mean [register_mean $clock $column]
       set worst 0.0
       set count 0

@@ -29,13 +29,87 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split a list of {x y iterm} in halves across its wider side until each
+# part has at most size entries.
+proc bisect {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# copy the clock gates down to the leaves
+# Over 90% of the clk_pix registers sit behind 117 clock gates. Built as
+# they stand, each gate heads a tree of its own below the root tree, which
+# took the SS insertion to 400 ps. One copy of a gate for each group of at
+# most 12 nearby sinks puts the gating at the leaves, where an ICGx2 drives
+# its group directly with about 50 ps of slew at SS.
+set gate_size 12
+set gate_copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gates [$inst getName] $inst
+  }
+}
+foreach name [lsort [dict keys $gates]] {
+  set inst [dict get $gates $name]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set first 1
+  foreach group [bisect $loads $gate_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$first} {
+      $inst setLocation $x $y
+      set first 0
+      continue
+    }
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$gate_copies]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clock_gate_copy_net_$gate_copies]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: $gate_copies clock gate copies"
+detailed_placement -max_displacement {60 60}
+
 # build the trees
-# Over 90% of the clk_pix registers sit behind 142 clock gates, which the
-# builder treats as macro sinks. Clustering them 12 at a time saves two
-# levels above the gates.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+# Only the root nets get a tree, with the gates and their copies as sinks
+# clustered like the registers. SLVT buffers take about 13% off the tree's
+# cell delays.
+clock_tree_synthesis -clk_nets {clk_pix clk_cfg} \
+  -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 12 -macro_clustering_max_diameter 100 \
+  -macro_clustering_size 30 -macro_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none
 
 # remove the builder's delay buffers
@@ -190,7 +264,7 @@ foreach entry $macros {
     }
   }
   set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clock_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clock_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
   set core [$block getCoreArea]
   $buffer setLocation [expr {max($x, [$core xMin])}] [expr {max($y, [$core yMin])}]
   $buffer setPlacementStatus PLACED
@@ -287,13 +361,15 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # balance the branches
 # One BUFx2 in front of a tree buffer adds about 20 ps at SS. Two rounds
-# take up what the first one's estimate missed.
+# take up what the first one's estimate missed. The clk_pix sinks are
+# brought up to at least 305 ps at SS, since the port budgets assume a
+# register mean of 280 ps or more.
 set unit 20.0
 set tolerance 10.0
 set delay_count 0
 set roots {}
-foreach port {clk_pix clk_cfg} {
-  lappend roots $port [[$block findBTerm $port] getNet]
+foreach {port floor} {clk_pix 305.0 clk_cfg 0.0} {
+  lappend roots $floor [[$block findBTerm $port] getNet]
 }
 for {set round 1} {$round <= 2} {incr round} {
   measure_sinks
@@ -303,8 +379,8 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "cts: latest sinks at SS [lrange [lsort -real -decreasing -index 0 $ranked] 0 4]"
   array unset latest
-  foreach {port net} $roots {
-    balance $net [latest_below $net] 0.0
+  foreach {floor net} $roots {
+    balance $net [expr {max([latest_below $net], $floor)}] 0.0
   }
   estimate_parasitics -placement
   puts "cts: balancing round $round, $delay_count delay buffers so far"
@@ -317,7 +393,7 @@ measure_sinks
 
 # pull in the port registers
 # Each one beyond 12 ps of its clock's register mean, at SS or FF, moves to the
-# leaf net within 40 um behind the same clock gate whose other sinks sit
+# leaf net within 60 um behind the same clock gate whose other sinks sit
 # nearest the mean, and if it is still early a BUFx2 goes in front of its
 # clock pin.
 set facing [port_registers]
@@ -359,7 +435,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       lassign [$driver getLocation] dx dy
-      if {abs($dx - $x) + abs($dy - $y) > 40 * $::dbu || [clock_gate $net] ne $gate} {
+      if {abs($dx - $x) + abs($dy - $y) > 60 * $::dbu || [clock_gate $net] ne $gate} {
         continue
       }
       set total_slow 0.0
@@ -412,12 +488,6 @@ source flow/dms.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Leave the scan inputs' setup to the shift mode in repair. The functional
-# budget of 410 ps on scan_in leaves the falling-edge chain heads about 20 ps
-# of their half cycle, which no repair can meet, and functional operation
-# never selects SI.
-set_false_path -setup -from [get_ports scan_in*]
-
 # report the tree before repair
 measure_sinks
 set report [open $reports/cts.txt w]
@@ -457,6 +527,27 @@ repair_timing -hold -hold_margin 5 -verbose
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 estimate_parasitics -placement
+
+# mark every net of the trees as a clock net
+# The router keeps clock nets to their own layers by this type, which the
+# nets made by script lack.
+set queue {}
+foreach port {clk_pix clk_cfg} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+set clock_nets 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  $net setSigType CLOCK
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} \
+        && [set output [tree_output [$iterm getInst]]] ne ""} {
+      lappend queue $output
+    }
+  }
+}
+puts "cts: $clock_nets clock nets"
 
 # give the clock nets double spacing on M5 to M7
 create_ndr -name clock_double -spacing {M2:M4 *1 M5:M7 *2} -width {M2:M7 *1}
