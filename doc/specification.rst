@@ -161,8 +161,8 @@ Die size
 
 The core is a 2:1 rectangle sized so that standard cells and macros fill 54% of
 it, measured on the synthesized netlist after scan replacement. On the frozen
-RTL at ``LUMA_TAPS`` = 13, 12,632 um2 of cells and 16,854 um2 of macros give a
-core of 330.48 x 165.24 um in a die of 339.12 x 169.56 um (53.99%, run 8 in
+RTL at ``LUMA_TAPS`` = 13, 12,725 um2 of cells and 16,854 um2 of macros give a
+core of 331.56 x 165.78 um in a die of 340.2 x 170.1 um (53.81%, run 9 in
 ``runs/``). The macro bands take 42 um at the north and south edges, which
 leaves a center band of about 70 um for the logic.
 
@@ -172,7 +172,7 @@ Size
 The first synthesis at ``LUMA_TAPS`` = 25 gave 90,322 standard cells, and
 ``LUMA_TAPS`` = 13 gave 79,768, the count nearest the planned 50,000 cells. The
 pipeline stages that placement called for, and the area script of the mapper,
-bring the frozen RTL to 85,102 cells after synthesis (run 8). The line stores with their packing,
+bring the frozen RTL to 86,259 cells after synthesis (run 9). The line stores with their packing,
 head and window registers take about 22,000 cells, ``var_blend`` about 20,500
 and ``luma_nr`` about 11,800.
 

@@ -91,3 +91,12 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      -
      - 12,892 (85,976 cells), 53.99% at floorplan
+   * - `9 <r09_placement_rtl_freeze.rst>`_
+     - ``dd478a1``
+     - placement
+     - 11.7
+     - 0.0
+     - -7.6
+     -
+     -
+     - 12,725 (86,861 cells), 53.81% at floorplan

@@ -18,6 +18,16 @@ timing met at the slow corner. The scan chains and clock trees have scripts
 but no accepted run yet, and routing, the full sign-off run and the kit update
 ECO are still open.
 
+## RTL freeze
+
+The RTL is frozen at commit `dd478a1`. The last changes before the freeze were
+the `COMMIT_DROPPED` error flag (a review case in `doc/design_review.rst`, V3)
+and packed register arrays in `csc`, `var_blend` and `data_delay`, which sign-off's
+RTL comparison called for. A later RTL change needs a reason from a report, a
+review finding or a failing test. The outline measured on the frozen design is a
+die of 340.2 x 170.1 um (core 331.56 x 165.78 um) at 53.81% starting utilization,
+given in `doc/specification.rst`.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
