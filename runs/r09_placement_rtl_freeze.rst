@@ -28,6 +28,5 @@ of macros). At SS with ideal clocks::
           17.6 ps  m_axis_tready -> u_pix_out.count[1]$_SDFF_PP0_/D
           31.6 ps  u_chroma_nr.source[2]$_DFF_P_/QN -> u_chroma_nr.aligned_average[9]$_DFF_P_/D
 
-The packed arrays cost 1,157 cells after synthesis (86,259 against 85,102),
-mostly in ``csc``, whose carry-save pairs synthesis no longer shares across
-rows. Synthesis took 141 s, placement 627 s, on 8 threads.
+The packed arrays cost 1,157 cells after synthesis (86,259 against 85,102).
+Where they went was not analysed. Synthesis took 141 s, placement 627 s, on 8 threads.
