@@ -100,3 +100,12 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      -
      - 12,725 (86,861 cells), 53.81% at floorplan
+   * - `10 <r10_clock_tree_gate_copies.rst>`_
+     - ``816aa1b``
+     - clock trees and repair, placement parasitics
+     - -0.2
+     - -0.2
+     - 2.2
+     -
+     -
+     - 13,906 (94,078 cells), 56.35%
