@@ -5,20 +5,21 @@
 # prerequisites a second time.
 .SECONDEXPANSION:
 
-BACKEND_STAGES = stitch cts route final gds
+BACKEND_STAGES = stitch cts groute route eco final gds
 BACKEND_CORNERS = flow/scripts/corners.tcl flow/scripts/clocks.tcl flow/dms.sdc constraints/func.sdc
-BACKEND_SCRATCH = build/backend
 
-.PHONY: $(BACKEND_STAGES) pictures
-.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_route.odb %/6_final.odb %/6_final.gds \
-	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/route.sha %/stamps/final.sha %/stamps/gds.sha
+.PHONY: $(BACKEND_STAGES) pictures stages
+.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco.odb %/6_final.odb %/6_final.gds \
+	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/final.sha %/stamps/gds.sha
 
 stitch: $$(FLOW_DIR)/6_stitch.odb
 cts: $$(FLOW_DIR)/6_cts.odb
+groute: $$(FLOW_DIR)/6_groute.odb
 route: $$(FLOW_DIR)/6_route.odb
+eco: $$(FLOW_DIR)/6_eco.odb
 final: $$(FLOW_DIR)/6_final.odb
 gds: $$(FLOW_DIR)/6_final.gds
-pictures: doc/layout_placed.png doc/layout_routed.png
+pictures: doc/layout_routed.png
 
 # scan chains
 %/stamps/stitch.sha: %/5_place.odb flow-force
@@ -36,17 +37,33 @@ pictures: doc/layout_placed.png doc/layout_routed.png
 	$(call flow_openroad,cts)
 	@cat $*/reports/cts.txt
 
-# routing and fill
-%/stamps/route.sha: %/6_cts.odb flow-force
-	$(call flow_stamp,$*/6_cts.odb flow/scripts/route.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
+# global routing and repair on its parasitics
+%/stamps/groute.sha: %/6_cts.odb flow-force
+	$(call flow_stamp,$*/6_cts.odb flow/scripts/groute.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
+
+%/6_groute.odb: %/stamps/groute.sha
+	$(call flow_openroad,groute)
+	@cat $*/reports/groute.txt
+
+# detailed routing and fill
+%/stamps/route.sha: %/6_groute.odb flow-force
+	$(call flow_stamp,$*/6_groute.odb flow/scripts/route.tcl $(BACKEND_CORNERS))
 
 %/6_route.odb: %/stamps/route.sha
 	$(call flow_openroad,route)
 	@cat $*/reports/route.txt
 
+# timing ECO on the routed database
+%/stamps/eco.sha: %/6_route.odb flow-force
+	$(call flow_stamp,$*/6_route.odb flow/scripts/eco.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
+
+%/6_eco.odb: %/stamps/eco.sha
+	$(call flow_openroad,eco)
+	@cat $*/reports/eco.txt
+
 # final database, DEF, netlist and parasitics
-%/stamps/final.sha: %/6_route.odb flow-force
-	$(call flow_stamp,$*/6_route.odb flow/scripts/finish.tcl $(BACKEND_CORNERS))
+%/stamps/final.sha: %/6_eco.odb flow-force
+	$(call flow_stamp,$*/6_eco.odb flow/scripts/finish.tcl $(BACKEND_CORNERS))
 
 %/6_final.odb: %/stamps/final.sha
 	$(call flow_openroad,finish)
@@ -63,13 +80,12 @@ pictures: doc/layout_placed.png doc/layout_routed.png
 	  || { tail -20 $*/logs/gds.log; exit 1; }
 	@cat $*/reports/gds.txt
 
-# layout pictures for the documents
-# The placed picture shows cell outlines and M1, the routed one M1 to M7.
-doc/layout_placed.png: $$(FLOW_DIR)/5_place.odb flow/scripts/picture.py
-	@mkdir -p $(BACKEND_SCRATCH)/pictures
-	printf 'read_db $<\nwrite_def $(BACKEND_SCRATCH)/pictures/5_place.def\n' | openroad -no_init -exit -threads 1 >/dev/null
-	$(PYTHON_EXE) flow/scripts/picture.py --layout $(BACKEND_SCRATCH)/pictures/5_place.def --png $@ --layers 235/0,19/0
+# cells and utilization of each stage's database
+stages:
+	$(call flow_openroad,stages)
+	@cat $(FLOW_DIR)/reports/stages.txt
 
+# routed layout picture for the documents, M1 to M7
 doc/layout_routed.png: $$(FLOW_DIR)/6_final.gds flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py --layout $< --png $@ \
 	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0
