@@ -109,3 +109,12 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      -
      - 13,906 (94,078 cells), 56.35%
+   * - `11 <r11_global_route.rst>`_
+     - ``a80e337``
+     - global routing, no repair
+     - -92.4
+     - -11,511.0
+     - -18.1
+     - 0
+     -
+     - 13,906 (94,078 cells), 56.35%
