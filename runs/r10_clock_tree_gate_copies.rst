@@ -78,6 +78,13 @@ net for the router. It took 638 s and gave::
      - 53.0
      - +27.7 / +28.2
      - 4,267
+   * - 7, trial with the pull at 40 um
+     - 324.2
+     - 300.3
+     - 47.1
+     - 60.8
+     - +17.6 / +18.6
+     - 4,111
 
 The third tree is the one routed in run 11. It misses the insertion limit of
 350 ps at SS by 15 ps and the port register target of 15 ps, and keeps the
@@ -86,11 +93,28 @@ few sinks is not split even when they lie far apart, so one copy drove
 ``u_pipe_ctrl.pixel[7]`` at x = 22 um and ``u_pipe_ctrl.pos[0]`` at x = 167 um
 with 169 ps of slew at SS. Each macro's own BUFx12 stands beside the macro and
 hangs on an upper tree net, whose wire to all the macros loads it to 113 fF.
-A trial on the same stitched database that also splits a gate's group wider
+A trial (4) on the same stitched database that also splits a gate's group wider
 than 25 um and puts each macro's buffer beside its leaf buffer gave, before
 timing repair, SS insertion 277.1, 300.4 and 337.6 ps (skew 60.5 ps) and FF
 skew 60.8 ps, but a scan chain tail ``u_luma_store...rdata[1]`` at +37.2 ps from
-the mean at SS. Moving late port registers ahead of their delay buffers
+the mean at SS. The port register pull had moved it, with some other tails,
+to leaf nets up to 60 um away, whose far end arrives later than the mean of
+their other sinks. Moving late port registers ahead of their delay buffers
 (trial 5) and padding each sink to the nearest buffer count (trial 6) made
-things worse (SS skew 112 ps, 16,484 delay buffers) and were dropped. Neither
-trial was routed.
+things worse (SS skew 112 ps, 16,484 delay buffers) and were dropped.
+
+With the pull limited to 40 um again (trial 7, 577 s), every limit measured
+here was met, and the flow now builds the tree this way::
+
+    clk_pix  SS  15111 sinks  insertion min  277.1 mean  300.3 max  324.2  skew  47.1 ps
+    clk_pix  FF  15111 sinks  insertion min  170.0 mean  193.8 max  230.8  skew  60.8 ps
+    clk_pix  SS    79 port registers, register mean  300.3 ps, worst  +17.6 ps u_diff_store.ring.macros\[2\].planes\[0\].memory.rdata\[3\]$_DFF_P_
+    clk_pix  FF    79 port registers, register mean  193.8 ps, worst  +18.6 ps u_luma_store.ring.macros\[1\].planes\[0\].memory.rdata\[1\]$_DFF_P_
+    setup WNS at SS       0.5 ps (before repair -1853.0)
+    hold WNS at FF        4.1 ps (before repair -57.7)
+    [INFO RSZ-0032] Inserted 4111 hold buffers.
+
+Against the third tree, SS insertion falls by 41 ps and the port registers
+come within 19 ps, at SS skew 47 ps. The insertion target of 300 ps and the
+port register target of 15 ps are still missed, by 24 and 4 ps. This tree has
+not been routed, and all of its figures use placement parasitics.

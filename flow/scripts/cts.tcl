@@ -30,26 +30,26 @@ foreach inst [$block getInsts] {
 }
 
 # Split a list of {x y iterm} in halves across its wider side until each
-# part has at most size entries.
-proc bisect {entries size} {
-  if {[llength $entries] <= $size} {
-    return [list $entries]
-  }
+# part has at most size entries and spans at most span in either direction.
+proc bisect {entries size span} {
   set xs [lmap entry $entries {lindex $entry 0}]
   set ys [lmap entry $entries {lindex $entry 1}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] == 1 || ([llength $entries] <= $size && max($wide, $tall) <= $span)} {
+    return [list $entries]
+  }
   set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $entries]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] [bisect [lrange $sorted $half end] $size $span]]
 }
 
 # copy the clock gates down to the leaves
 # Over 90% of the clk_pix registers sit behind 117 clock gates. Built as
 # they stand, each gate heads a tree of its own below the root tree, which
 # took the SS insertion to 400 ps. One copy of a gate for each group of at
-# most 12 nearby sinks puts the gating at the leaves, where an ICGx2 drives
-# its group directly with about 50 ps of slew at SS.
+# most 12 sinks within 25 um puts the gating at the leaves, where an ICGx2
+# drives its group directly with about 50 ps of slew at SS.
 set gate_size 12
 set gate_copies 0
 set gates {}
@@ -68,7 +68,7 @@ foreach name [lsort [dict keys $gates]] {
     }
   }
   set first 1
-  foreach group [bisect $loads $gate_size] {
+  foreach group [bisect $loads $gate_size [expr {25 * $dbu}]] {
     set sum_x 0
     set sum_y 0
     foreach entry $group {
@@ -232,9 +232,11 @@ proc balance {net target shift} {
 }
 
 # hang the macros on the register tree
-# Each macro gets a BUFx12 of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer behind the same clock gate (none for
-# the macros), so that it arrives with that leaf and adds no load to it.
+# Each macro gets a BUFx12 of its own beside the nearest leaf buffer behind
+# the same clock gate (none for the macros), driven from the net that feeds
+# that leaf, so that it arrives with the leaf. Standing by the leaf, it drives
+# the long wire to the macro itself, which beside the macro would load the
+# upper tree with up to 60 um of wire for each macro.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [set output [tree_output $inst]] eq ""} {
@@ -265,8 +267,7 @@ foreach entry $macros {
   }
   set feed [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clock_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {max($x, [$core xMin])}] [expr {max($y, [$core yMin])}]
+  $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block [$buffer getName]_net]
@@ -393,7 +394,7 @@ measure_sinks
 
 # pull in the port registers
 # Each one beyond 12 ps of its clock's register mean, at SS or FF, moves to the
-# leaf net within 60 um behind the same clock gate whose other sinks sit
+# leaf net within 40 um behind the same clock gate whose other sinks sit
 # nearest the mean, and if it is still early a BUFx2 goes in front of its
 # clock pin.
 set facing [port_registers]
@@ -435,7 +436,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       lassign [$driver getLocation] dx dy
-      if {abs($dx - $x) + abs($dy - $y) > 60 * $::dbu || [clock_gate $net] ne $gate} {
+      if {abs($dx - $x) + abs($dy - $y) > 40 * $::dbu || [clock_gate $net] ne $gate} {
         continue
       }
       set total_slow 0.0
