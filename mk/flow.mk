@@ -27,10 +27,11 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_DONT_USE='$(FLOW_DONT_USE)'
 FLOW_SHARED = flow/scripts/libraries.tcl flow/dms.sdc constraints/func.sdc
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings
-# changes, so that a stage reruns on new content and never on a new date.
+# changes, so that a stage reruns on new content and never on a new date. Only
+# the contents are hashed, so a copied flow folder keeps its stamps.
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-64 > $@.new
+	@{ echo '$(2)'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
