@@ -46,16 +46,6 @@ foreach corner [dict keys $view_corners] {
   read_spef -corner $corner $::env(FLOW_DIR)/6_route.spef
 }
 
-# sum the signal wires
-set wire_length 0
-set vias 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [set wire [$net getWire]] ne "NULL"} {
-    incr wire_length [$wire getLength]
-    incr vias [$wire getViaCount]
-  }
-}
-
 # report
 set report [open $reports/route.txt w]
 puts $report "detailed routing, extracted parasitics"
@@ -65,7 +55,6 @@ puts $report [format "hold WNS at FF   %8.1f ps" [worst_slack -corner fast -min]
 puts $report [format "hold TNS at FF   %8.1f ps" [total_negative_slack -corner fast -min]]
 puts $report "router violations   $violations"
 puts $report "antenna violations  $antennas"
-puts $report [format "signal wire length  %.0f um, %d vias" [expr {$wire_length / double([$block getDbUnitsPerMicron])}] $vias]
 puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/route_setup.txt
