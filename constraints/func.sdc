@@ -35,11 +35,11 @@ set cfg [at_mean_arrival clk_cfg]
 # and to the pixel output hold budgets, so that the ports close against the
 # neighbours' clocks as well as this block's. At TT and FF the difference
 # shrinks with the buffer delays, in the ratio of this tree's own mean
-# arrivals: 0.63 of SS at FF, rounded up, and an estimated 0.75 at TT, where
-# no tree was measured. A session with several corners takes the SS figure.
+# arrivals to SS, 0.76 at TT and 0.63 at FF (run 12), rounded up. A session
+# with several corners takes the SS figure.
 set neighbour_offset 60
 if {[info exists ::SIGNOFF_ROLE]} {
-  set neighbour_offset [dict get {slow 60 typical 45 fast 40} $::SIGNOFF_ROLE]
+  set neighbour_offset [dict get {slow 60 typical 46 fast 40} $::SIGNOFF_ROLE]
 }
 
 # pixel input port

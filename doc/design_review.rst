@@ -302,7 +302,7 @@ Four held already, and one changed the RTL.
        ``m_axis_tready`` has about 40 to 60 ps less setup time and the pixel
        outputs less hold time than a budget against the block's own mean
        shows.
-     - ``constraints/func.sdc`` adds 60 ps at SS (45 at TT, 40 at FF) to the
+     - ``constraints/func.sdc`` adds 60 ps at SS (46 at TT, 40 at FF) to the
        pixel input setup budgets and the pixel output hold budgets. The
        clock check holds the tree's SS mean at 280 ps or more.
      - Sign-off's timing at every corner; ``make check-clock``.

@@ -342,7 +342,7 @@ registers. The neighbours launch and capture the pixel buses on their own
 ``clk_pix`` trees, which arrive near 340 ps at SS, while this block's tree is
 designed for a mean arrival of 280 to 300 ps. The difference, 60 ps at SS, is
 added to the pixel input setup budgets and to the pixel output hold budgets.
-At TT and FF it shrinks with the buffer delays to 45 and 40 ps. A timing
+At TT and FF it shrinks with the buffer delays to 46 and 40 ps. A timing
 session with several corners loaded takes the SS figure at every corner.
 
 .. list-table::
@@ -371,7 +371,7 @@ session with several corners loaded takes the SS figure at every corner.
      - 
      - 2,500 ps / 0
 
-The offset is 60 ps at SS, 45 ps at TT and 40 ps at FF. ``make check-clock``
+The offset is 60 ps at SS, 46 ps at TT and 40 ps at FF. ``make check-clock``
 fails if the tree's mean register arrival at SS falls below 280 ps, since the
 offset would then understate the neighbours' lead. In scan shift every port has
 3 ns at each end against a 10 ns clock.

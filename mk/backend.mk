@@ -62,8 +62,12 @@ pictures: doc/layout_routed.png
 	@cat $*/reports/eco.txt
 
 # final database, DEF, netlist and parasitics
-%/stamps/final.sha: %/6_eco.odb flow-force
-	$(call flow_stamp,$*/6_eco.odb flow/scripts/finish.tcl $(BACKEND_CORNERS))
+# The final views come from the ECO's database. FINISH_FROM=route takes the
+# routed database as it stands, for a run whose ECO did not complete.
+FINISH_FROM ?= eco
+export FINISH_FROM
+%/stamps/final.sha: %/6_$$(FINISH_FROM).odb flow-force
+	$(call flow_stamp,$*/6_$(FINISH_FROM).odb flow/scripts/finish.tcl $(BACKEND_CORNERS),$(FINISH_FROM))
 
 %/6_final.odb: %/stamps/final.sha
 	$(call flow_openroad,finish)

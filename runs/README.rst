@@ -118,3 +118,21 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      -
      - 13,906 (94,078 cells), 56.35%
+   * - `12 <r12_routed_frozen_rtl.rst>`_
+     - ``dd478a1`` RTL, ``816aa1b`` tree
+     - detailed routing, final views without the ECO
+     - -31.2
+     - -794.3
+     - -31.2 (SS), -23.0 (FF)
+     - 0
+     - 0
+     - 14,027 (95,641 cells)
+   * - `13 <r13_clock_tree_frozen_rtl.rst>`_
+     - ``dd478a1`` RTL, ``6053268`` tree
+     - clock trees and global routing, no repair
+     - -101.8
+     - -8,236.3
+     - -18.0
+     - 0
+     -
+     -

@@ -2,7 +2,7 @@
 
 set view_corners {slow SS fast FF typical TT}
 source flow/scripts/corners.tcl
-read_db $::env(FLOW_DIR)/6_eco.odb
+read_db $::env(FLOW_DIR)/6_$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_DIR)/reports
