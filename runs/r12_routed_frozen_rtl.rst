@@ -1,5 +1,5 @@
-Run 12: the frozen RTL stitched, clocked, routed and signed off
-================================================================
+Run 12: the frozen RTL stitched, clocked and routed
+===================================================
 
 The placement of run 9 (RTL ``dd478a1``) went through ``make stitch cts groute
 route`` in ``build/flow`` on 8 threads, with ``flow/scripts/cts.tcl`` of commit
