@@ -317,23 +317,27 @@ Four held already, and one changed the RTL.
 State
 -----
 
-The bench runs named above pass on the RTL, and the design review items that
-they cover are closed on the RTL. The same runs on the synthesized and final
-netlists (sign-off's ``gatesim``) have not been run yet.
+The bench runs named above pass on the RTL, and sign-off's ``gatesim`` ran all
+12 of them on the synthesized and the final netlist of run 12 and passed. The
+figures below are from run 12 and its full sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Id
      - State
-   * - R1, R2, R5 to R9, L1, L2, L5
-     - pass on the RTL (all 11 bench runs); open on the netlists
+   * - R1, R2, R5 to R9, L1, L2, L5, S1 to S10, V1 to V5
+     - pass on the RTL and on both netlists
    * - R4
      - closed: ``tests/unit/store`` writes zeros over ones, and its four-state
        run shows unknown read data after an idle cycle
    * - R3
-     - open until placed timing at SS is within 5% of the period
+     - closed on placement: placed setup slack at SS is +11.7 ps (run 9); the
+       routed design misses setup by 31.2 ps and stays open in
+       ``signoff/pending``
    * - R10, L4
      - open until the kit-update ECO
    * - R11, L3
-     - open until the clock-tree stage
+     - open: the tree meets the 350 ps and 80 ps limits (331.0 and 79.9 ps at
+       SS), while port registers stand up to 29.2 ps from the mean against the
+       15 ps target
