@@ -24,14 +24,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core for 54% utilization
-# The core is a 2:1 rectangle of an even number of rows, and the die adds a
-# margin of 8 rows at the top and bottom and twice that at the sides.
-set utilization 0.54
-set row_pair 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_pair) * $row_pair}]
-set core_width [expr {2.0 * $core_height}]
+# state the frozen outline
+# The outline was fixed at the RTL freeze from that netlist's area (53.81% of
+# the core), so a later synthesis cannot move the macros, pins or grid. The
+# die adds a margin of 8 rows at the top and bottom and twice that at the sides.
+set core_width 331.56
+set core_height 165.78
 set margin_y 2.16
 set margin_x [expr {2.0 * $margin_y}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
