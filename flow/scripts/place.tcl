@@ -15,6 +15,11 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 # of one half keeps each store's logic together without crowding.
 global_placement -timing_driven -density 0.5
 
+# buffer every port
+# A port wired straight to a register or gate sees the integrator's load and
+# slew on that cell. Clock ports get their tree instead.
+buffer_ports -inputs -outputs
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
