@@ -74,3 +74,9 @@ max = 0
 figure = "latency_excess_cycles"
 value = "bench_latency_cycles - 8 * bench_line_period_cycles - 96"
 max = 0
+
+# outline fixed at RTL freeze: die 340.2 x 170.1 um, 2:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 57860
+max = 57880
