@@ -89,7 +89,6 @@ stages:
 	$(call flow_openroad,stages)
 	@cat $(FLOW_DIR)/reports/stages.txt
 
-# routed layout picture for the documents, M1 to M7
-doc/layout_routed.png: $$(FLOW_DIR)/6_final.gds flow/scripts/picture.py
-	$(PYTHON_EXE) flow/scripts/picture.py --layout $< --png $@ \
-	  --layers 19/0,20/0,30/0,40/0,50/0,60/0,70/0
+# routed layout picture for the documents, macros by store, cells and clock routes
+doc/layout_routed.png: $$(FLOW_DIR)/6_final.odb scripts/layout_picture.py scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --db $< --png $@
