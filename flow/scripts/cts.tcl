@@ -362,14 +362,15 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # balance the branches
 # One BUFx2 in front of a tree buffer adds about 20 ps at SS. Two rounds
-# take up what the first one's estimate missed. The clk_pix sinks are
-# brought up to at least 305 ps at SS, since the port budgets assume a
-# register mean of 280 ps or more.
+# take up what the first one's estimate missed. The port budgets assume a
+# clk_pix register mean of 280 ps or more at SS, and the routed tree of run 12
+# came in at 0.87 of this estimate, so no branch is left below 320 ps here
+# unless its own latest sink holds it back.
 set unit 20.0
 set tolerance 10.0
 set delay_count 0
 set roots {}
-foreach {port floor} {clk_pix 305.0 clk_cfg 0.0} {
+foreach {port floor} {clk_pix 320.0 clk_cfg 0.0} {
   lappend roots $floor [[$block findBTerm $port] getNet]
 }
 for {set round 1} {$round <= 2} {incr round} {
@@ -481,6 +482,95 @@ if {[llength $moved]} {
   error "[llength $moved] sinks changed clock gate, [lindex $moved 0] first"
 }
 
+# rebuild the scan enable tree
+# Each clock-gate copy joined the scan_en branch of its original, so those
+# branches now reach hundreds of SE pins without a buffer. The tree is built
+# again from the pin: a buffer for each group of at most 24 loads within
+# 30 um, then one for each group of 12 of those, up to a trunk fed by a buffer
+# at the pin. scan_en is static in both signed-off modes, so only slew and
+# capacitance matter.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads {}
+set enable_buffers {}
+set queue [list $enable_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend enable_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[string match INV* $master]} {
+      error "scan_en reaches inverter [$inst getName]"
+    } else {
+      lassign [$inst getLocation] x y
+      lappend enable_loads [list $x $y $iterm]
+    }
+  }
+}
+foreach entry $enable_loads {
+  [lindex $entry 2] disconnect
+}
+foreach inst $enable_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set entries $enable_loads
+set enable_count 0
+foreach {size span master} {24 30 BUFx4f_ASAP7_75t_R 12 90 BUFx8_ASAP7_75t_R 12 400 BUFx12f_ASAP7_75t_R} {
+  set next {}
+  foreach group [bisect $entries $size [expr {$span * $dbu}]] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    incr enable_count
+    set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_buffer_$enable_count]
+    set net [odb::dbNet_create $block scan_enable_net_$enable_count]
+    [$buffer findITerm Y] connect $net
+    foreach entry $group {
+      [lindex $entry 2] connect $net
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+  }
+  set entries $next
+  if {[llength $entries] == 1} {
+    break
+  }
+}
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+incr enable_count
+set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_buffer_$enable_count]
+set net [odb::dbNet_create $block scan_enable_net_$enable_count]
+[$buffer findITerm A] connect $enable_net
+[$buffer findITerm Y] connect $net
+foreach entry $entries {
+  [lindex $entry 2] connect $net
+}
+$buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+$buffer setPlacementStatus PLACED
+puts "cts: scan_en tree of $enable_count buffers for [llength $enable_loads] loads, [llength $enable_buffers] buffers removed"
+
+# buffer the clock-gate enables
+# Each copy also joined its original's enable net, which crossed the whole
+# group unbuffered (388 ps of wire and 207 ps of gating setup at SS in one
+# trial), so slew and capacitance are repaired before timing.
+detailed_placement -max_displacement {60 60}
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {60 60}
+
 # time against the built tree
 # The port budgets follow the tree once clock_tree_built is set: sourcing the
 # constraints again moves every port delay onto the register nearest the mean.
@@ -525,6 +615,8 @@ set before_hold [worst_slack -min]
 # flat timing. Most hold buffers go on scan hops between leaves.
 repair_timing -setup -setup_margin 0 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 estimate_parasitics -placement
