@@ -1,0 +1,22 @@
+Extraction Rules for OpenRCX
+
+DIAGMODEL ON
+
+LayerCount 2
+DensityRate 1  0
+
+DensityModel 0
+
+Metal 1 OVER
+WIDTH Table 1 entries:  0.02
+
+Metal 1 OVER 0
+DIST count 2 width 0.02
+0.02 1e-04 2e-05 0.01
+0.04 5e-05 2.5e-05 0.01
+END DIST
+
+Metal 1 SIDEOVER
+WIDTH Table 1 entries:  0.02
+
+END DensityModel 0

@@ -1,0 +1,11 @@
+# layer RC with a continued M4 line
+
+set_layer_rc -layer M2 -resistance 5.0E-02 -capacitance 1.8E-01
+set_layer_rc -layer M3 -resistance 4.0E-02 -capacitance 1.5E-01
+set_layer_rc -layer M4 -resistance 2.0E-02 \
+  -capacitance 1.9E-01
+set_layer_rc -layer M5 -resistance 2.0E-02 -capacitance 1.7E-01
+set_layer_rc -layer M6 -resistance 1.2E-02 -capacitance 1.8E-01
+set_layer_rc -layer M7 -resistance 1.2E-02 -capacitance 1.5E-01
+set_layer_rc -layer M1 -resistance 7.0E-02 -capacitance 1e-10
+set_wire_rc -signal -resistance 3.2E-02 -capacitance 1.7E-01
