@@ -534,3 +534,97 @@ simulation assertion checks it.
    * - ``sync_2ff``
      - ``clk``, ``d``
      - ``q``
+
+Kit update
+----------
+
+After the first sign-off the kit changes in two ways, both of which apply to
+every run from then on. Certain cells are banned from the netlist, and the wire
+capacitance of the lower metals rises. The kit itself is not edited. You derive
+the changed files from it with ``make kit``, which runs ``eco/derive_kit.py``
+on ``$FLOW_HOME/platforms/asap7`` and writes them to ``build/kit``.
+
+Banned cells
+~~~~~~~~~~~~
+
+A cell is banned if it is one of these:
+
+* an SLVT flop, latch or clock gate,
+* an inverter or buffer of strength x1 or smaller, which includes every ``xp``
+  size and the hold buffers,
+* an AND-OR or OR-AND cell (``AO``, ``AOI``, ``OA``, ``OAI``) with a
+  three-input group or with three or more groups, in every size,
+* a series stack three or more levels deep (``A2O1A1I``, ``O2A1O1I`` and
+  deeper).
+
+AND-OR and OR-AND cells with at most two groups of at most two inputs (for
+example ``AO21``, ``AOI22``, ``OA21`` and ``OAI22``) remain allowed. The list is
+found by these rules from the cell names in the Liberty files of the kit's WC,
+BC and TC NLDM lists in all three flavors (LVT, RVT and SLVT). A cell whose
+Liberty function is a flop, latch or clock gate must also be named as one,
+and every cell of the inverter, AND-OR and OR-AND libraries must match a known
+name pattern, or the derivation stops. The banned cells are listed
+below without the ``_ASAP7_75t_`` suffix and with their sizes in parentheses.
+Every cell except the sequential ones is banned in all three flavors (``_L``,
+``_R`` and ``_SL``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a flavor
+     - Cells
+   * - ``slvt_sequential`` (``_SL`` only)
+     - 33
+     - DFFASRHQN (x1), DFFHQN (x1, x2, x3), DFFHQ (x4), DFFLQN (x1, x2, x3),
+       DFFLQ (x4), DHL (x1, x2, x3), DLL (x1, x2, x3), ICG (x1, x2, x2p67DC,
+       x3, x4, x4DC, x5, x5p33DC, x6p67DC, x8DC), SDFH (x1 to x4), SDFL (x1
+       to x4)
+   * - ``weak_driver``
+     - 7
+     - INV (x1, xp33, xp67), HB1, HB2, HB3 and HB4 (xp67)
+   * - ``and_or_3``
+     - 54
+     - AO211 (x2), AO221 (x1, x2), AO222 (x2), AO31 (x2), AO32 (x1, x2), AO33
+       (x2), AO322 (x2), AO331 (x1, x2), AO332 (x1, x2), AO333 (x1, x2);
+       AOI211 (x1, xp5), AOI221 (x1, xp5), AOI222 (xp33), AOI31 (xp33, xp67),
+       AOI32 (xp33), AOI33 (xp33), AOI311 (xp33), AOI321 (xp33), AOI322
+       (xp5), AOI331 (xp33), AOI332 (xp33), AOI333 (xp33); OA211 (x2), OA221
+       (x2), OA222 (x2), OA31 (x2), OA33 (x2), OA331 (x1, x2), OA332 (x1,
+       x2), OA333 (x1, x2); OAI211 (xp5), OAI221 (xp5), OAI222 (xp33), OAI31
+       (xp33, xp67), OAI32 (xp33), OAI33 (xp33), OAI311 (xp33), OAI321
+       (xp33), OAI322 (xp33), OAI331 (xp33), OAI332 (xp33), OAI333 (xp33)
+   * - ``series_stack``
+     - 4
+     - A2O1A1I (xp33), A2O1A1O1I (xp25), O2A1O1I (xp33, xp5)
+
+That makes 228 banned cells in all: 33 SLVT sequential cells, 21 weak
+drivers, 162 AND-OR and OR-AND cells and 12 series stacks. The list with a
+reason for each cell is ``build/kit/banned_cells.txt``. To count the banned
+instances in a netlist, run ``python3 scripts/check_banned.py NETLIST``, or
+``make check-banned`` for the final netlist of the flow. The check fails on
+any banned instance and prints them by kind.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The capacitance per unit length of wires on M1 to M7 is 12% above the kit's.
+Resistance is unchanged, and M8 and M9 keep the kit's values. The rise applies
+to both models of the wires:
+
+* the layer RC for placement and routing estimates (``setRC.tcl``), where the
+  ``-capacitance`` of the ``set_layer_rc`` lines for M1 to M7 is multiplied by
+  1.12,
+* the extraction rules (``rcx_patterns.rules``), where the coupling and fringe
+  columns of every table of Metal 1 to 7 are multiplied by 1.12 at every width
+  and spacing. This includes the diagonal and the over-under tables, and the
+  tables of M7 that face M8 and M9.
+
+The resistance tables (``RESOVER``) are left as they are. The tables of M8 and
+M9 that face M7 keep the kit's values too, so a wire on M8 above an M7 wire
+keeps the kit's capacitance while the M7 wire below takes the new one. Note that the derived
+``setRC.tcl`` also keeps the kit's ``set_wire_rc`` lines, so parasitics
+estimated from placement alone, before any layer is assigned, do not see the
+rise. ``build/kit/summary.txt`` gives the number of lines scaled for each
+layer. To check that every damaged kit file stops the derivation and that the
+banned-cell check fails where it must, run ``make check-kit-faults``.
