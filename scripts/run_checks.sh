@@ -53,6 +53,9 @@ ci_checks() {
   check fourstate_netlist make check-fourstate-netlist
   check vt make check-vt
   check own_faults make check-faults-own
+
+  # kit update: derived kit, its damaged inputs and the banned-cell check
+  check kit_faults make check-kit-faults
 }
 
 # the whole block rebuilt to the GDS, sign-off in full and the own checks on the final layout
