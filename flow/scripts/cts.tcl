@@ -11,9 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_DIR)/reports
 set started [clock seconds]
 
-# estimate clock wires on M5
-# The platform's clock estimate of 51 ohm/um is nearly three times M5's.
-set_wire_rc -clock -layer M5
+# estimate clock wires as routed
+# The platform's clock estimate of 51 ohm/um is about four times what the
+# routed trees show. They run mostly on M6 and M7 at double spacing, and
+# 12.5 ohm/um with 0.13 fF/um matched run 12's routed sinks at SS to -1.6 ps
+# on average (7.1 ps standard deviation), where M5's values read 38 ps late.
+set_wire_rc -clock -resistance 0.0125 -capacitance 0.13
 
 # take the macros off the tree
 # The tree builder would give the macros a tree of their own, clocked well
@@ -363,14 +366,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # balance the branches
 # One BUFx2 in front of a tree buffer adds about 20 ps at SS. Two rounds
 # take up what the first one's estimate missed. The port budgets assume a
-# clk_pix register mean of 280 ps or more at SS, and the routed tree of run 12
-# came in at 0.87 of this estimate, so no branch is left below 320 ps here
-# unless its own latest sink holds it back.
+# clk_pix register mean of 280 ps or more at SS, so no branch is left below
+# 290 ps unless its own latest sink holds it back.
 set unit 20.0
 set tolerance 10.0
 set delay_count 0
 set roots {}
-foreach {port floor} {clk_pix 320.0 clk_cfg 0.0} {
+foreach {port floor} {clk_pix 290.0 clk_cfg 0.0} {
   lappend roots $floor [[$block findBTerm $port] getNet]
 }
 for {set round 1} {$round <= 2} {incr round} {
@@ -392,6 +394,39 @@ for {set round 1} {$round <= 2} {incr round} {
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 measure_sinks
+
+# lift the clk_pix tree to the port budgets' mean
+# The port budgets assume a clk_pix register mean of at least 280 ps at SS,
+# where the neighbours' trees arrive near 340 ps, and the balanced tree can
+# fall short of it. A buffer between the port and the root buffers adds the
+# same latency to every sink, up to a mean of 285 ps.
+set lifts 0
+for {set round 1} {$round <= 3} {incr round} {
+  set mean [register_mean clk_pix 1]
+  puts [format "cts: clk_pix register mean %.1f ps at SS" $mean]
+  if {$mean >= 285.0} {
+    break
+  }
+  incr lifts
+  set port_net [[$block findBTerm clk_pix] getNet]
+  set pin_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clock_lift_$lifts]
+  set net [odb::dbNet_create $block clock_lift_net_$lifts]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  detailed_placement -max_displacement {60 60}
+  estimate_parasitics -placement
+  measure_sinks
+}
 
 # pull in the port registers
 # Each one beyond 12 ps of its clock's register mean, at SS or FF, moves to the
@@ -582,7 +617,7 @@ estimate_parasitics -placement
 # report the tree before repair
 measure_sinks
 set report [open $reports/cts.txt w]
-puts $report "clock trees at SS and FF, placement parasitics, clock wires on M5"
+puts $report "clock trees at SS and FF, placement parasitics, clock wires at 12.5 ohm/um and 0.13 fF/um"
 foreach iterm [[[$block findBTerm clk_pix] getNet] getITerms] {
   set inst [$iterm getInst]
   puts $report [format "clk_pix port drives %s at (%.1f, %.1f) um" [$inst getName] \
