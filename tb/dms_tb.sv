@@ -33,7 +33,7 @@ module dms_tb;
   localparam int DROP_EITHER = 2;
 
   // test cases
-  localparam int CASE_COUNT = 13;
+  localparam int CASE_COUNT = 15;
   localparam int WL_A = 0;
   localparam int WL_B = 1;
   localparam int S64_A = 2;
@@ -47,9 +47,13 @@ module dms_tb;
   localparam int W68_C = 10;
   localparam int W69_A = 11;
   localparam int W70_B = 12;
+  localparam int W658_B = 13;
+  localparam int W1279_C = 14;
   localparam int NO_CASE = -1;
   localparam int PIXELS_MAX = 1280 * 8;
-  localparam int BEATS_MAX = 2 * PIXELS_MAX + 256;
+  localparam int TALL_WIDTH = 64;
+  localparam int TALL_HEIGHT = 4095;
+  localparam int BEATS_MAX = TALL_WIDTH * TALL_HEIGHT + 256;
   localparam int PAIRS_MAX = 64;
 
   // m_axis_tready patterns
@@ -1690,7 +1694,9 @@ module dms_tb;
 
       if (pixel_domain) begin
         // A commit whose stripe the reset abandoned was never copied, so it must be reported dropped.
-        // After the stripe closed it may have been applied, unless STATUS showed it closed before the fall.
+        // After the stripe closed it may be reported either way, unless STATUS showed it closed before
+        // the fall. The flag then follows whether the acknowledge reached clk_cfg before the reset did,
+        // which COMMIT_BUSY does not show, and the reset returns the active set to its reset values.
         wait_commit_idle("after clk_pix reset");
         wait_cfg_cycles(12);
         rule = stripes_completed == closed_before ? DROP_ALWAYS : closed ? DROP_NEVER : DROP_EITHER;
@@ -1825,6 +1831,22 @@ module dms_tb;
     wait_commit_idle("1280 x 4095");
     check_errors(32'h0, "commit of 1280 x 4095");
 
+    // stream a flat stripe of the greatest height, whose bottom rows pass row 4095 inside the pipeline
+    for (int i = 0; i < STAGED_COUNT; i++) begin
+      staged_value[i] = case_param[S67_C][i];
+    end
+    staged_value[REG_WIDTH] = TALL_WIDTH;
+    staged_value[REG_HEIGHT] = TALL_HEIGHT;
+    cfg_write(ADDR_WIDTH, TALL_WIDTH);
+    cfg_write(ADDR_HEIGHT, TALL_HEIGHT);
+    commit_request();
+    wait_commit_idle("64 x 4095");
+    check_errors(32'h0, "commit of 64 x 4095");
+    watchdog_deadline_ns = $realtime + 400000.0;
+    $display("flat stripe of %0d x %0d", TALL_WIDTH, TALL_HEIGHT);
+    send_flat(2730);
+    wait_stripes(stripes_opened, 300000, "64 x 4095");
+
     commit_case(S1280_C, "s1280_c");
     send_case(S1280_C);
     wait_stripes(stripes_opened, 30000, "s1280_c");
@@ -1859,8 +1881,14 @@ module dms_tb;
     logic [31:0] pattern;
     logic [31:0] unmapped [8];
     int gray_values [3];
+    int rounding_coef [9];
+    int rounding_offset [3];
+    int rounding_values [2];
     bit early;
     gray_values = '{4095, 2730, 1365};
+    rounding_coef = '{701, 445, -122, -301, 1211, 114, 347, 555, 122};
+    rounding_offset = '{-512, -600, -400};
+    rounding_values = '{1365, 2731};
     unmapped = '{32'h070, 32'h074, 32'h07C, 32'h0FC, 32'h100, 32'h400, 32'h800, 32'hFFC};
 
     // reset values
@@ -1976,6 +2004,28 @@ module dms_tb;
         send_flat(gray_values[k]);
         wait_stripes(stripes_opened, 10000, "gray stripe");
       end
+    end
+
+    // Make every row of the matrix sum to 1024, which puts each odd gray value exactly on a rounding
+    // step, so that a product short by one code lowers its output sample.
+    for (int i = 0; i < STAGED_COUNT; i++) begin
+      staged_value[i] = case_param[S64_H8][i];
+    end
+    foreach (rounding_coef[k]) begin
+      staged_value[4 + k] = 32'(12'(rounding_coef[k]));
+    end
+    foreach (rounding_offset[k]) begin
+      staged_value[13 + k] = 32'(11'(rounding_offset[k]));
+    end
+    for (int i = 0; i < STAGED_COUNT; i++) begin
+      cfg_write(staged_address(i), staged_value[i]);
+    end
+    commit_request();
+    wait_commit_idle("rounding set");
+    foreach (rounding_values[k]) begin
+      $display("gray stripe of %0d on a matrix whose rows each sum to 1024", rounding_values[k]);
+      send_flat(rounding_values[k]);
+      wait_stripes(stripes_opened, 10000, "gray stripe on a rounding step");
     end
 
     // hold a commit open in a stalled stripe, refuse a second one, then reset clk_pix
@@ -2169,9 +2219,9 @@ module dms_tb;
 
   // widths with every remainder of the 5- and 6-pixel words, with and without backpressure
   task automatic test_widths();
-    int cases [6];
-    cases = '{W65_A, W66_B, S67_C, W68_C, W69_A, W70_B};
-    watchdog_deadline_ns = $realtime + 150000.0;
+    int cases [8];
+    cases = '{W65_A, W66_B, S67_C, W68_C, W69_A, W70_B, W658_B, W1279_C};
+    watchdog_deadline_ns = $realtime + 400000.0;
     gap_max = 3;
     foreach (cases[i]) begin
       commit_case(cases[i], case_name[cases[i]]);
@@ -2185,17 +2235,17 @@ module dms_tb;
       wait_stripes(stripes_opened, 20000, {case_name[cases[i]], " with m_axis_tready high"});
 
       ready_mode = READY_RANDOM;
-      ready_percent = 45 + 8 * i;
+      ready_percent = 45 + 8 * (i % 6);
       gap_percent = 15;
       $display("%s with m_axis_tready high %0d%% of cycles, gaps after 15%% of beats", case_name[cases[i]], ready_percent);
       send_case(cases[i]);
-      wait_stripes(stripes_opened, 40000, {case_name[cases[i]], " with random m_axis_tready"});
+      wait_stripes(stripes_opened, 60000, {case_name[cases[i]], " with random m_axis_tready"});
 
       ready_mode = READY_TOGGLE;
       gap_percent = 25;
       $display("%s with m_axis_tready toggling, gaps after 25%% of beats", case_name[cases[i]]);
       send_case(cases[i]);
-      wait_stripes(stripes_opened, 40000, {case_name[cases[i]], " with m_axis_tready toggling"});
+      wait_stripes(stripes_opened, 60000, {case_name[cases[i]], " with m_axis_tready toggling"});
     end
     ready_mode = READY_HIGH;
     gap_percent = 0;
@@ -2488,6 +2538,8 @@ module dms_tb;
     case_name[W68_C] = "w68_c";
     case_name[W69_A] = "w69_a";
     case_name[W70_B] = "w70_b";
+    case_name[W658_B] = "w658_b";
+    case_name[W1279_C] = "w1279_c";
     watchdog_deadline_ns = 150000.0;
     $display("test %s, seed %0d, clk_pix period %0.3f ns", test_name, seed, period_ns);
 

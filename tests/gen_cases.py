@@ -295,6 +295,12 @@ def case_list():
         ("w68_c", make_raw(68, 14, 3, 20, WORD_END_KINDS), set_c(68, 14)),
         ("w69_a", make_raw(69, 11, 2, 21, SMALL_KINDS_2), dict(set_a(69, 11), CFA=2)),
         ("w70_b", make_raw(70, 16, 1, 22, WORD_END_KINDS), set_b(70, 16)),
+
+        # Widths of 3 and 4 modulo 5 make the lagging raw read wait a beat near its line end, at the
+        # last words of the line. These two move those addresses from 10 to 13 up to 128 to 131 and
+        # 253 to 255, so that every address bit of the waiting read takes both values.
+        ("w658_b", make_raw(658, 12, 1, 23), set_b(658, 12)),
+        ("w1279_c", make_raw(1279, 8, 3, 24), set_c(1279, 8)),
     ]
 
 
