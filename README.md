@@ -38,7 +38,7 @@ given in `doc/specification.rst`.
 | Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 90,322 at 25 taps; 86,259 at 13 taps after synthesis | [run 1](runs/r01_synthesis_luma_taps.rst), [run 9](runs/r09_placement_rtl_freeze.rst) |
 | Starting utilization | 54% in a 2:1 rectangle | 53.81%, die 340.2 x 170.1 um | [run 9](runs/r09_placement_rtl_freeze.rst), `dd478a1` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off at `dd478a1` |
-| Mutants | 85% of 30, and 70% of 20 in control | 90% and 95% | sign-off at `dd478a1` |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% | sign-off's bench, coverage and mutant checks at `05e05b9` |
 | SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | `check_vt.py` on the final netlist of [run 12](runs/r12_routed_frozen_rtl.rst) |
 | clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 331.0 ps (mean 294.8 ps) | `check_clock.sh` with the final parasitics, [run 12](runs/r12_routed_frozen_rtl.rst) |
 | clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 79.9 ps at SS, 43.3 ps at FF | same |
