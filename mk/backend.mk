@@ -9,8 +9,8 @@ BACKEND_STAGES = stitch cts groute route eco final gds
 BACKEND_CORNERS = flow/scripts/corners.tcl flow/scripts/clocks.tcl flow/dms.sdc constraints/func.sdc
 
 .PHONY: $(BACKEND_STAGES) pictures stages
-.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco.odb %/6_final.odb %/6_final.gds \
-	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/final.sha %/stamps/gds.sha
+.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco_repaired.odb %/6_eco.odb %/6_final.odb %/6_final.gds \
+	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/eco_route.sha %/stamps/final.sha %/stamps/gds.sha
 
 stitch: $$(FLOW_DIR)/6_stitch.odb
 cts: $$(FLOW_DIR)/6_cts.odb
@@ -57,8 +57,15 @@ pictures: doc/layout_routed.png
 %/stamps/eco.sha: %/6_route.odb flow-force
 	$(call flow_stamp,$*/6_route.odb flow/scripts/eco.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
 
-%/6_eco.odb: %/stamps/eco.sha
+%/6_eco_repaired.odb: %/stamps/eco.sha
 	$(call flow_openroad,eco)
+	@cat $*/reports/eco_repair.txt
+
+%/stamps/eco_route.sha: %/6_eco_repaired.odb flow-force
+	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl $(BACKEND_CORNERS))
+
+%/6_eco.odb: %/stamps/eco_route.sha
+	$(call flow_openroad,eco_route)
 	@cat $*/reports/eco.txt
 
 # final database, DEF, netlist and parasitics

@@ -76,38 +76,18 @@ if {$before_setup < 0.0 || $before_hold < $hold_margin} {
   }
   puts "eco: $changed cells changed, [dict size $nets] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-  # route the changed nets and fill again
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  check_placement -verbose
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
-}
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set violations [regexp -all {violation type} [read [open $reports/eco_drc.rpt]]]
 }
 
-write_db $::env(FLOW_DIR)/6_eco.odb
-
-# time the result on fresh parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/6_eco.spef
-foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
-}
-set report [open $reports/eco.txt w]
-puts $report "timing ECO on the routed database, extracted parasitics"
-puts $report [format "%-22s %10s %10s" "" "before" "after"]
-puts $report [format "%-22s %10.1f %10.1f" "setup WNS at SS (ps)" $before_setup [worst_slack -corner slow -max]]
-puts $report [format "%-22s %10.1f %10.1f" "setup TNS at SS (ps)" $before_tns [total_negative_slack -corner slow -max]]
-puts $report [format "%-22s %10.1f %10.1f" "hold WNS at FF (ps)" $before_hold [worst_slack -corner fast -min]]
-puts $report [format "%-22s %10.1f %10.1f" "hold TNS at FF (ps)" $before_hold_tns [total_negative_slack -corner fast -min]]
-puts $report "cells changed $changed, router violations $violations"
+# hand the changed database to the routing step
+# Detailed routing runs in a session of its own. In one session after the
+# repairs and the incremental global route it ended in a segmentation fault.
+set report [open $reports/eco_repair.txt w]
+puts $report "timing repair on the routed database, extracted parasitics"
+puts $report [format "setup WNS at SS before (ps)  %8.1f" $before_setup]
+puts $report [format "setup TNS at SS before (ps)  %8.1f" $before_tns]
+puts $report [format "hold WNS at FF before (ps)   %8.1f" $before_hold]
+puts $report [format "hold TNS at FF before (ps)   %8.1f" $before_hold_tns]
+puts $report "cells changed $changed"
 puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
 close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/eco_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_hold.txt
+write_db $::env(FLOW_DIR)/6_eco_repaired.odb

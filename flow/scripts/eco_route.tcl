@@ -1,0 +1,56 @@
+# DMS ECO routing
+
+source flow/scripts/corners.tcl
+read_db $::env(FLOW_DIR)/6_eco_repaired.odb
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+set started [clock seconds]
+
+# find the nets that lost their wires
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+puts "eco: $open_nets nets to route"
+
+# route the changed nets and fill again
+set violations 0
+if {$open_nets > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all {violation type} [read [open $reports/eco_drc.rpt]]]
+  }
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement -verbose
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+write_db $::env(FLOW_DIR)/6_eco.odb
+
+# time the result on fresh parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/6_eco.spef
+set ::clock_tree_built 1
+read_sdc flow/dms.sdc
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $view_corners] {
+  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
+}
+set repair [read [open $reports/eco_repair.txt]]
+set report [open $reports/eco.txt w]
+puts -nonewline $report $repair
+puts $report "after routing, extracted parasitics"
+puts $report [format "setup WNS at SS (ps)  %8.1f" [worst_slack -corner slow -max]]
+puts $report [format "setup TNS at SS (ps)  %8.1f" [total_negative_slack -corner slow -max]]
+puts $report [format "hold WNS at FF (ps)   %8.1f" [worst_slack -corner fast -min]]
+puts $report [format "hold TNS at FF (ps)   %8.1f" [total_negative_slack -corner fast -min]]
+puts $report [format "hold WNS at SS (ps)   %8.1f" [worst_slack -corner slow -min]]
+puts $report "nets routed $open_nets, router violations $violations"
+puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_hold.txt
