@@ -62,10 +62,19 @@ pictures: doc/layout_routed.png
 	@cat $*/reports/eco_repair.txt
 
 %/stamps/eco_route.sha: %/6_eco_repaired.odb flow-force
-	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl $(BACKEND_CORNERS))
+	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS))
 
+# A route that stops on a pin without access points is tried once more in a
+# fresh session, with the nets that its log names unrouted too.
 %/6_eco.odb: %/stamps/eco_route.sha
-	$(call flow_openroad,eco_route)
+	@mkdir -p $*/logs $*/reports
+	@echo "flow: eco_route started"
+	$(FLOW_ENV) /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null \
+	|| { grep -q 'DRT-1231' $*/logs/eco_route.log || exit 1; \
+	  mv $*/logs/eco_route.log $*/logs/eco_route.first.log; echo "flow: eco_route again after DRT-1231"; \
+	  $(FLOW_ENV) ROUTE_RETRY_LOG=$*/logs/eco_route.first.log /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null; }
 	@cat $*/reports/eco.txt
 
 # final database, DEF, netlist and parasitics

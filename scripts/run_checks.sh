@@ -70,6 +70,16 @@ signoff_checks() {
   check fourstate make check-fourstate
   check fourstate_netlist make check-fourstate-netlist CHECK_NETLIST=build/flow/6_final.v
   check own_faults make check-faults-own
+  check views make views check-views
+
+  # kit update ECO on the block's final database, its sign-off and own checks
+  check eco_kit make eco-kit eco-gds
+  check eco_signoff make eco-kit-signoff
+  check eco_clock make eco-kit-clock
+  check eco_vt make check-vt CHECK_NETLIST=build/eco/6_final.v CHECK_PLACED=build/eco/6_final.odb
+  check eco_scan make check-scan SCAN_DB=build/eco/6_final.odb SCAN_DIR=build/scan_eco
+  check eco_fourstate make check-fourstate-netlist CHECK_NETLIST=build/eco/6_final.v
+  check eco_views make eco-views
 }
 
 "${set_name}_checks"

@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 set started [clock seconds]
 
+# unroute the nets of a failed try's access-point errors
+if {[info exists ::env(ROUTE_RETRY_LOG)]} {
+  source flow/scripts/route_access.tcl
+  unroute_no_access $block $::env(ROUTE_RETRY_LOG)
+}
+
 # find the nets that lost their wires
 set open_nets 0
 foreach net [$block getNets] {
