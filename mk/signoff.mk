@@ -5,7 +5,10 @@
 signoff:
 	bash scripts/run_checks.sh signoff
 
-# clock tree at SS and FF with the final parasitics
+# Judge the tree with the final parasitics against the limits less the kit
+# update's measured cost (make kit-cost on run 12: SS insertion +10.8 ps, skew
+# +2.3 ps at FF), so that the ECO can take the raised wire capacitance.
 check-clock-final:
 	bash scripts/check_clock.sh --db $(FLOW_DIR)/6_final.odb --spef-ss $(FLOW_DIR)/6_final.spef \
-	  --spef-ff $(FLOW_DIR)/6_final.spef --out $(CHECKS_DIR)/clock_final
+	  --spef-ff $(FLOW_DIR)/6_final.spef --insertion-limit-ps 339.2 --skew-limit-ps 77.7 \
+	  --out $(CHECKS_DIR)/clock_final

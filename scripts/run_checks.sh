@@ -58,10 +58,42 @@ ci_checks() {
   check kit_faults make check-kit-faults
 }
 
-# the whole block rebuilt to the GDS, sign-off in full and the own checks on the final layout
+# Start one named check beside the others, with its output in a log.
+declare -A background_pids
+background() {
+  local name="$1"
+  shift
+  mkdir -p build/checks
+  echo "=== check $name started beside the others: $* (output in build/checks/$name.log)"
+  ( start=$SECONDS; "$@" >"build/checks/$name.log" 2>&1; echo "$? $((SECONDS - start))" >"build/checks/$name.rc" ) &
+  background_pids[$name]=$!
+}
+
+# Wait for a check started by background and count it.
+collect() {
+  local name="$1"
+  wait "${background_pids[$name]}"
+  tail -20 "build/checks/$name.log"
+  local rc=1 took=0
+  [ -s "build/checks/$name.rc" ] && read -r rc took <"build/checks/$name.rc"
+  if [ "$rc" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== check $name passed in $took s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== check $name FAILED in $took s"
+  fi
+}
+
+# the whole block rebuilt to the GDS, sign-off in full and the own checks on
+# the final layout, then the kit update ECO on its final database
+# The ECO's build reads only the block's final database, so it runs at 8
+# threads beside the block's sign-off at 6.
 signoff_checks() {
   check flow_gds make gds pictures
-  check signoff signoff run signoff/dms.toml -j 8 --out build/signoff/dms
+  background eco_kit make eco-kit eco-gds ECO_THREADS=8
+  check signoff signoff run signoff/dms.toml -j 6 --out build/signoff/dms
   check flow_floorplan make flow-check
   check clock_final make check-clock-final
   check vt_final make check-vt CHECK_NETLIST=build/flow/6_final.v CHECK_PLACED=build/flow/6_final.odb
@@ -72,9 +104,9 @@ signoff_checks() {
   check own_faults make check-faults-own
   check views make views check-views
 
-  # kit update ECO on the block's final database, its sign-off and own checks
-  check eco_kit make eco-kit eco-gds
-  check eco_signoff make eco-kit-signoff
+  # sign-off and own checks of the ECO
+  collect eco_kit
+  check eco_signoff make eco-kit-signoff ECO_THREADS=8
   check eco_clock make eco-kit-clock
   check eco_vt make check-vt CHECK_NETLIST=build/eco/6_final.v CHECK_PLACED=build/eco/6_final.odb
   check eco_scan make check-scan SCAN_DB=build/eco/6_final.odb SCAN_DIR=build/scan_eco
