@@ -325,6 +325,10 @@ module dms_tb;
     endcase
   endfunction
 
+  // A held clock stops low at its next rising edge and goes on in phase.
+  bit pix_clock_held = 1'b0;
+  bit cfg_clock_held = 1'b0;
+
   // clocks
   initial begin : pixel_clock
     real high_ns;
@@ -335,7 +339,7 @@ module dms_tb;
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(low_ns) clk_pix = 1'b1;
+      #(low_ns) clk_pix = !pix_clock_held;
       #(high_ns) clk_pix = 1'b0;
     end
   end
@@ -344,7 +348,7 @@ module dms_tb;
   initial begin : register_clock
     #(1.37);
     forever begin
-      #(2.5) clk_cfg = 1'b1;
+      #(2.5) clk_cfg = !cfg_clock_held;
       #(2.5) clk_cfg = 1'b0;
     end
   end
@@ -1618,6 +1622,79 @@ module dms_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // Hold one clock so that a commit open at the fall of rst_pix_n has a known fate. With clk_pix held
+  // after the copy, clk_cfg sees the acknowledge but not its fall, so the commit is open and applied.
+  // With clk_cfg held from before the copy, it is open and not acknowledged, so it must be dropped.
+  task automatic commit_clock_hold(int active);
+    logic [31:0] status;
+    int other;
+    int closed_before;
+    bit dropped;
+    bit hold_pixel;
+    for (int round = 0; round < 2; round++) begin
+      hold_pixel = round == 0;
+      other = active == S64_A ? S64_B : S64_A;
+      closed_before = stripes_completed;
+      $display("clk_pix reset with the commit of %s open and clk_%s held", case_name[other], pick(hold_pixel, "pix", "cfg"));
+
+      // commit held by a stripe, then clk_cfg held while the stripe is still open
+      fork
+        send_stripe(S64_A, active, NO_CASE);
+        begin
+          wait_pixels_sent(1);
+          commit_held(other, "commit held by a stripe");
+          if (!hold_pixel) begin
+            if (stripes_completed != closed_before) begin
+              report_error("clock hold: the stripe that holds the commit closed before clk_cfg was held");
+            end
+            cfg_clock_held = 1'b1;
+          end
+        end
+      join
+      wait_stripes(stripes_opened, 10000, "stripe that holds the commit");
+
+      // The TUSER beat is taken only after the copy, and the FIFO holds fewer than 8 beats, so 8
+      // transfers show the copy done and the acknowledge raised on clk_pix.
+      fork
+        send_stripe(S64_A, other, NO_CASE);
+        begin
+          wait_pixels_sent(8);
+          if (hold_pixel) begin
+            @(negedge clk_pix);
+            pix_clock_held = 1'b1;
+            wait_cfg_cycles(12);
+            cfg_read(ADDR_STATUS, status);
+            if ((status & STATUS_COMMIT_BUSY) == 0) begin
+              report_error($sformatf("clock hold: STATUS %h with clk_pix held after the copy, expected COMMIT_BUSY", status));
+            end
+            @(negedge clk_cfg);
+            pix_clock_held = 1'b0;
+            @(posedge clk_pix);
+          end
+          pix_reset(3 + random_below(10));
+          if (!hold_pixel) begin
+            wait_pix_cycles(4);
+            cfg_clock_held = 1'b0;
+          end
+        end
+      join
+      wait_stripes(stripes_opened, 10000, "stripe across the held clock");
+
+      // the acknowledged commit counts as applied, the other one is dropped
+      wait_commit_idle("after the held clock");
+      wait_cfg_cycles(12);
+      check_dropped(32'h0, hold_pixel ? DROP_NEVER : DROP_ALWAYS,
+                    $sformatf("clk_pix reset with clk_%s held, commit open at the fall", pick(hold_pixel, "pix", "cfg")),
+                    dropped);
+
+      // the active set is back at reset values
+      commit_case(active, "commit after the held clock");
+      send_stripe(S64_A, active, NO_CASE);
+      wait_stripes(stripes_opened, 10000, "stripe after the held clock");
+      check_errors(32'h0, "after the held clock");
+    end
+  endtask
+
   // reset one domain at a time around the close of a stripe that holds a commit open
   task automatic commit_phase_sweep(bit pixel_domain);
     real offsets [17];
@@ -1721,6 +1798,7 @@ module dms_tb;
     end
     if (pixel_domain) begin
       $display("%0d of %0d clk_pix resets reported a dropped commit", drops, $size(offsets));
+      commit_clock_hold(active);
     end
   endtask
 
