@@ -93,7 +93,7 @@ collect() {
 signoff_checks() {
   check flow_gds make gds pictures
   background eco_kit make eco-kit eco-gds ECO_THREADS=8
-  check signoff signoff run signoff/dms.toml -j 6 --out build/signoff/dms
+  check signoff signoff run signoff/dms.toml -j 6 --record --out build/signoff/dms
   check flow_floorplan make flow-check
   check clock_final make check-clock-final
   check vt_final make check-vt CHECK_NETLIST=build/flow/6_final.v CHECK_PLACED=build/flow/6_final.odb
