@@ -332,12 +332,17 @@ figures below are from run 12 and its full sign-off run.
      - closed: ``tests/unit/store`` writes zeros over ones, and its four-state
        run shows unknown read data after an idle cycle
    * - R3
-     - closed on placement: placed setup slack at SS is +11.7 ps (run 9); the
-       routed design misses setup by 31.2 ps and stays open in
-       ``signoff/pending``
+     - open: placed setup slack at SS was +11.7 ps (run 9), and the routed
+       design of run 15 misses setup at SS by 1.9 ps at 5 endpoints, without
+       the 30 ps kept for the kit update, since its timing ECO did not finish
+       (``signoff/pending``)
    * - R10, L4
      - open until the kit-update ECO
-   * - R11, L3
-     - open: the tree meets the 350 ps and 80 ps limits (331.0 and 79.9 ps at
-       SS), while port registers stand up to 29.2 ps from the mean against the
-       15 ps target
+   * - L3
+     - closed by run 15: SS insertion delay is at most 323.0 ps on the routed
+       tree (limit 350 ps, 339.2 ps less the kit update's cost), skew 53.4 ps
+       at SS and 58.0 ps at FF
+   * - R11
+     - open: in run 15 the port registers stand 15.2 ps from the mean at SS
+       and 17.4 ps at FF against the 15 ps target (29.2 ps at SS in run 12),
+       inside sign-off's 30 ps

@@ -136,3 +136,21 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      -
      -
+   * - `14 <r14_ir_drop_feed_and_grid.rst>`_
+     - ``e1de32b``
+     - static drop of run 12's layout by feed model and layer
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `15 <r15_closure_calibrated_tree.rst>`_
+     - ``dd478a1`` RTL, ``c4107f4`` flow
+     - detailed routing, final views without the ECO (its route crashed)
+     - -1.9
+     - -6.3
+     - -13.0 (FF)
+     - 0
+     - 0
+     - 13,849 (93,916 cells)
