@@ -220,6 +220,12 @@ hold misses are those it repaired, and the one slow clock pin is a
 Not run
 -------
 
+The sign-off run had not finished when this record was written: its routing,
+DRC (35 of 126 windows after 45 minutes at 4 cores), gate-level simulation,
+mutant, level, goal and fault checks were still running or queued, so it gave
+no verdict and no ``report.json``. Run 12's sign-off passed routing and DRC on
+the same flow scripts.
+
 ``make signoff`` was not run end to end. The sign-off above ran on a copy of
 the flow folder whose final views skip the ECO. The kit-update ECO did not
 start, since there is no final database with the timing ECO.

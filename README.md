@@ -8,16 +8,123 @@ smoother direction by the variance of color differences, red and blue follow by
 color differences against the final green, and a programmable matrix converts
 to YCbCr ahead of an edge-aware luma filter and a 3x3 chroma filter with
 false-color suppression. Parameters arrive over a register port on `clk_cfg`.
-The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories.
+The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
+a late kit update is taken by an ECO on its final database.
 
-![Routed layout](doc/layout_routed.png)
+<img src="doc/layout_routed.png" alt="Routed layout" width="640">
 
-The design is **not signed off**. The full sign-off run on the routed design of
-the frozen RTL (run 12) passes 24 checks and fails four: slack, electrical,
-clock-pin slew and IR drop, each listed with its figure in `signoff/pending`.
-The timing ECO, which repaired setup and hold on that database, crashed in its
-detailed routing, so the views that sign-off judged come from the routed
-database without it. The kit update ECO has not started.
+The design is **not signed off**. Run 15 rebuilt the block from an empty
+build folder with the closure fixes (fixed outline, bump-pad feeds and a finer
+M8/M9 grid, port buffers, a planned `scan_en` tree, a clock tree built against
+clock-wire values fitted to routed trees) and routed it with no violation. Its
+timing ECO, which repaired setup and 1,006 hold endpoints, crashed in detailed
+routing for the second time, so sign-off judged the routed database without
+it. Of the checks that had finished when this was written (routing, DRC,
+gate-level simulation and mutants had not), all pass but three, each listed in
+`signoff/pending`:
+slack (setup -1.9 ps at SS, hold -13.0 ps at FF), electrical (35 pins over the
+slew limit at SS) and clock-pin slew (1 pin at 65.6 ps against 60 ps at TT).
+The static drop, which failed in run 12, now passes at 1.49% on `VDD` and
+1.47% on `VSS`. The kit-update ECO (`make eco-kit`) is written and its plans
+are checked, but it has not yet run on a final database, and release 1.0 is
+not made.
+
+`make signoff` has not yet run end to end from a clean checkout. Run 15's
+sign-off ran on a copy of its flow folder (`build/flow_r`) whose final views
+were written with `FINISH_FROM=route`, which is not the path of `make signoff`.
+
+## Targets and results
+
+The block's figures come from run 15 at commit `c4107f4` (the flow's inputs are
+unchanged up to this README's commit): the flow rebuilt from an
+empty build folder to the routed database, whose final views were written
+without the timing ECO (`FINISH_FROM=route`), since the ECO's detailed route
+crashed. Sign-off ran on them with `signoff run signoff/dms.toml -D
+flow=build/flow_r`. The kit-update ECO has not run on a final database yet.
+
+| Target | Limit | Block, run 15 | Kit-update ECO | Source |
+|---|---|---|---|---|
+| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench at `fe83526` |
+| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench at `fe83526` |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 93,916 routed | not run | [run 1](runs/r01_synthesis_luma_taps.rst), [run 15](runs/r15_closure_calibrated_tree.rst) |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]` | `check_floorplan.py`, run 15 |
+| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check at `fe83526` |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | | sign-off's bench, coverage and mutant checks at `fe83526` |
+| SLVT share | at most 25% of cells, no SLVT flop | 11.3%, no SLVT flop | not run | `check_vt.py` on the final netlist, run 15 |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.0 ps (mean 292.3 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | not run | `check_clock.sh` with the final parasitics, run 15 |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 53.4 ps at SS, 58.0 ps at FF | not run | same |
+| Port registers against the mean | target 15 ps at SS and FF | 15.2 ps at SS, 17.4 ps at FF | not run | same |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations; sign-off's routing and DRC checks had not finished when this was written (both passed on run 12) | not run | run 15 |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup -1.9 ps at SS (5 endpoints); hold -13.0 ps at FF (240 endpoints), -6.2 ps at TT, -0.3 ps at SS, without the timing ECO | not run | sign-off, run 15 |
+| Slew and capacitance | Liberty's and the SDC's limits | 35 slew misses at SS (worst 342.9 ps against 320 ps), no capacitance miss | not run | sign-off, run 15 |
+| Clock-pin slew at TT | 60 ps | 65.6 ps at 1 of 15,839 pins | not run | sign-off, run 15 |
+| Static IR drop | 3% a rail | 1.49% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 15 |
+| Power on the workload at TT | | 193.8 mW in run 12; run 15's power check passed, and its figure is not recorded since the run had not finished | not run | sign-off |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 15 |
+| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 15 |
+| Banned cells after the kit update | 0 | | not run | `check_banned.py` |
+
+Timing figures on paths into and out of the `fakeram_256x64` macros are
+estimates. The kit has a typical Liberty view of the macro only, which serves
+every corner with its arcs derated by 10% on both sides (`constraints/func.sdc`).
+
+The cell count stays about 70% above the estimate at the smallest tap count.
+Nothing was added or cut to move it.
+
+Sign-off does not trace scan chains or judge the clock-tree targets, so the
+project's own scripts cover them: `scripts/scan_shift.sh` (every chain shifts a
+pattern in the final netlist), `scripts/check_clock.sh` (insertion delay, skew,
+port registers and the mean arrival that the port budgets assume),
+`scripts/check_vt.py` (SLVT share), `scripts/four_state.sh` (no unknown control
+output after reset) and `scripts/check_floorplan.py` (utilization and the 2:1
+outline). Each has bad-input cases that it must fail (`make check-faults-own`,
+`make check-scan-faults`, `make flow-check-faults`).
+
+## Known misses and weaknesses
+
+The sign-off mutant draw of the bench leaves two survivors, and the bench has
+one window that it cannot judge. Each is listed here with the work done on it.
+
+- Mutant 98 (`!advance` stuck at 1 in the `drop` term of `pipe_ctrl`) cannot
+  be killed from the ports. Outside a stripe, `advance` is high only in the
+  cycle that takes an armed TUSER beat, and that beat is still at the FIFO
+  head, so the term is false either way.
+  `tests/cases/mutants/pipe_ctrl_drop.sby` proves this on `pix_in` and
+  `pipe_ctrl` by k-induction with `scan_en` low (24 steps, about 2 s).
+- Mutant 26 (`blocked[3]` stuck at 0 in `rb_issue` of `raw_store`) survives
+  because its only effect is an extra load of macro 3's next-word register,
+  which the deferred read overwrites at least a beat before that word is used.
+  `tests/cases/mutants/raw_store_taint.sby` follows that load to the window
+  and finds no use in 83 steps (41 cycles) from reset. The unbounded proof gave
+  no result in 26 minutes, so this is a bounded check and not a proof. A
+  `clk_pix` reset that cuts a deferred read is the case it leaves open.
+- With both clocks running, `COMMIT_DROPPED` for a commit open at the fall of
+  `rst_pix_n` follows whether the acknowledge or the reset reached `clk_cfg`
+  first. No other port shows that order, so the bench accepts either outcome in
+  that window. Run `commit_pix` fixes the order by holding one clock: with
+  `clk_pix` held after the copy the commit must stay unflagged, and with
+  `clk_cfg` held from before the copy it must be flagged. The specification
+  says nothing about stopping a clock.
+
+## Release notes
+
+Release 1.0 is not made, since neither level is signed off. The figures
+above are from commit `c4107f4`, which differs from the last release candidate
+(run 12, `dd478a1` RTL) as follows.
+
+- The IR drop closes: bumps on 16 um pads as feeds and M8/M9 straps at half
+  the pitch took the worst drop from 5.40% to 1.49% (`VDD`) and from 4.36%
+  to 1.47% (`VSS`).
+- The clock tree is built against clock-wire values fitted to routed trees:
+  SS insertion at most 323.0 ps (331.0 ps) and skew 53.4 ps (79.9 ps), with
+  room for the kit update's measured 10.8 ps.
+- Slew misses at SS fell from 2,671 to 35, capacitance misses from 16 to 0,
+  and clock pins over 60 ps at TT from 45 to 1.
+- The outline is fixed in the floorplan script and in the locked limits.
+- The kit update is derived by script (`make kit`), and its ECO is written
+  (`make eco-kit`, `signoff/dms_eco.toml`), not yet run.
+- Two mutant survivors are answered by proofs or bounded checks, and the bench
+  judges a commit at a pixel reset with one clock held.
 
 ## RTL freeze
 
@@ -28,43 +135,6 @@ RTL comparison called for. A later RTL change needs a reason from a report, a
 review finding or a failing test. The outline measured on the frozen design is a
 die of 340.2 x 170.1 um (core 331.56 x 165.78 um) at 53.81% starting utilization,
 given in `doc/specification.rst`.
-
-## Targets and results
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | bench `workload` in sign-off at `dd478a1` |
-| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | bench `workload` in sign-off at `dd478a1` |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 90,322 at 25 taps; 86,259 at 13 taps after synthesis | [run 1](runs/r01_synthesis_luma_taps.rst), [run 9](runs/r09_placement_rtl_freeze.rst) |
-| Starting utilization | 54% in a 2:1 rectangle | 53.81%, die 340.2 x 170.1 um | [run 9](runs/r09_placement_rtl_freeze.rst), `dd478a1` |
-| Line and branch coverage | 90% | 100% and 100% | sign-off at `dd478a1` |
-| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% | sign-off's bench, coverage and mutant checks at `05e05b9` |
-| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | `check_vt.py` on the final netlist of [run 12](runs/r12_routed_frozen_rtl.rst) |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 331.0 ps (mean 294.8 ps) | `check_clock.sh` with the final parasitics, [run 12](runs/r12_routed_frozen_rtl.rst) |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 79.9 ps at SS, 43.3 ps at FF | same |
-| Port registers against the mean | target 15 ps at SS and FF | 29.2 ps at SS, 16.5 ps at FF | same |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router violations, sign-off's routing and drc pass | [run 12](runs/r12_routed_frozen_rtl.rst) |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup -31.2 ps at SS; hold -31.2 ps at SS, -23.0 ps at FF | sign-off of [run 12](runs/r12_routed_frozen_rtl.rst), open |
-| Slew and capacitance | Liberty's and the SDC's limits | 2,671 slew and 16 capacitance misses at SS | same, open |
-| Clock-pin slew at TT | 60 ps | 138.7 ps | same, open |
-| Static IR drop | 3% a rail | 5.40% VDD, 4.36% VSS | same, open |
-| Power on the workload at TT | | 193.8 mW | same |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | `scan_shift.sh` on the final database of run 12 |
-| Four-state reset | no control output unknown after reset | pass on RTL and final netlist | `four_state.sh`, run 12 |
-| Kit update ECO | no banned cell, every target met | not started | |
-
-The cell count stays about 70% above the estimate at the smallest tap count.
-Nothing was added or cut to move it. Sign-off's own figures for run 12 are in
-`runs/signoff.csv`, written by `signoff run --record`.
-
-Sign-off does not trace scan chains or judge the clock-tree targets, so the
-project's own scripts cover them: `scripts/scan_shift.sh` (every chain shifts a
-pattern in the final netlist), `scripts/check_clock.sh` (insertion delay, skew,
-port registers and the mean arrival that the port budgets assume),
-`scripts/check_vt.py` (SLVT share), `scripts/four_state.sh` (no unknown control
-output after reset) and `scripts/check_floorplan.py` (utilization and the 2:1
-outline). Each has bad-input cases that it must fail (`make check-faults-own`,
-`make check-scan-faults`, `make flow-check-faults`).
 
 ## Using the repository
 
@@ -79,7 +149,10 @@ Python 3.
 | `make sim` | the testbench on the RTL, all 12 runs (`make sim RUN=workload` for one) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make stitch cts groute route eco final gds` | scan chains, clock trees, global and detailed routing, the timing ECO on the routed database, the final views and the GDS |
-| `make signoff` | the whole rebuild to the GDS, then `signoff run signoff/dms.toml` in full and the own checks on the final layout (`scripts/run_checks.sh signoff`); it runs outside CI and takes several hours |
+| `make views` | the block's hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode, pin table); `make check-views` reads them back as a top would |
+| `make kit` | the updated kit derived from the installed one into `build/kit/` (layer RC, extraction rules, banned cells) |
+| `make eco-kit` | the kit-update ECO on the block's final database into `build/eco/`, then the banned-cell count on its netlist; `make eco-kit-signoff` and `make eco-views` follow it |
+| `make signoff` | the whole rebuild to the GDS, `signoff run signoff/dms.toml` in full, the own checks and the views, with the kit-update ECO built beside them and then signed off with `signoff/dms_eco.toml` (`scripts/run_checks.sh signoff`); it runs outside CI and takes more than six hours at this size |
 
 Build outputs go to `build/`, which is never committed. A stage reruns only when
 the content of its inputs changes.
@@ -92,5 +165,6 @@ the content of its inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `mk/` | synthesis settings, flow scripts and make rules |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the design review and the integration notes |
+| `eco/` | the kit derivation and the kit-cost measurement |
 | `runs/` | the table of flow runs and a record of each run that decided something |
