@@ -283,9 +283,9 @@ foreach entry $macros {
 }
 estimate_parasitics -placement
 
-# Give the loads of a clock net farther from its driver than the median to
-# a copy of the driver at their centroid, fed like the driver, so that both
-# halves keep the same depth.
+# Halve the loads of a clock net at the median of the longer side of their
+# box, and give the half farther from the driver to a copy of the driver at
+# its centroid, fed like the driver, so that both halves keep the same depth.
 proc split_net {net} {
   global block split_count
   set driver ""
@@ -310,13 +310,34 @@ proc split_net {net} {
   } else {
     return
   }
+  # halve the loads across the longer side of their box
+  # Taking the half farthest from the driver put loads from both sides of it
+  # on one copy: in run 15 one such net ran from x = 17 um to x = 128 um and
+  # gave u_pix_in.write_ptr[1] 65.6 ps of clock slew at TT.
   lassign [$driver getLocation] x y
   set ranked {}
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] lx ly
-    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm $lx $ly]
+    lappend ranked [list 0 $iterm $lx $ly]
   }
-  set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  set xs [lsort -integer [lmap entry $ranked {lindex $entry 2}]]
+  set ys [lsort -integer [lmap entry $ranked {lindex $entry 3}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 2 : 3}]
+  set ranked [lsort -integer -index $axis $ranked]
+  set middle [expr {[llength $ranked] / 2}]
+  set low [lrange $ranked 0 [expr {$middle - 1}]]
+  set high [lrange $ranked $middle end]
+  # the copy takes the half whose centre lies farther from the driver
+  set distances {}
+  foreach half [list $low $high] {
+    set sum 0
+    foreach entry $half {
+      lassign $entry unused iterm lx ly
+      incr sum [expr {abs($lx - $x) + abs($ly - $y)}]
+    }
+    lappend distances [expr {$sum / double([llength $half])}]
+  }
+  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? $high : $low}]
   incr split_count
   set copy [odb::dbInst_create $block $master clock_split_$split_count]
   foreach pin $pins {
@@ -645,13 +666,19 @@ set before_hold [worst_slack -min]
 
 # repair setup and hold at SS and FF
 # Setup repair is capped, since the misses that stay come from logic depth
-# rather than placement and its last passes gain little. Hold repair runs
-# to the end with 5 ps to spare at FF, about what a block loses in the top's
-# flat timing. Most hold buffers go on scan hops between leaves.
-repair_timing -setup -setup_margin 0 -max_iterations 1500 -verbose
+# rather than placement and its last passes gain little. It keeps 8 ps in
+# hand: in run 15 setup at SS fell from +2.8 ps here to -1.9 ps on the routed
+# parasitics. Hold repair runs to the end with 5 ps to spare at FF; the
+# global-route stage repairs hold again on its own parasitics, which come
+# nearer the routed ones. Most hold buffers go on scan hops between leaves.
+repair_timing -setup -setup_margin 8 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 estimate_parasitics -placement
-repair_design
+
+# repair slew and capacitance with 10% in hand
+# In run 15 the clock-gate enable nets, repaired here to the 320 ps limit,
+# read 325 to 343 ps at SS on the routed parasitics.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 estimate_parasitics -placement

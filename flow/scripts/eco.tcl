@@ -29,10 +29,13 @@ set before_hold_tns [total_negative_slack -corner fast -min]
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/eco_setup_before.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_hold_before.txt
 
-# Keep 4 ps of hold at FF for the top's flat timing.
+# Repair only where a limit is missed, and then keep 4 ps of hold at FF for
+# the top's flat timing. A database that meets setup and hold is not
+# touched: every cell changed here means an incremental detailed route, which
+# ended in a crash of the router in runs 12 and 15.
 set hold_margin 4.0
 set changed 0
-if {$before_setup < 0.0 || $before_hold < $hold_margin} {
+if {$before_setup < 0.0 || $before_hold < 0.0} {
 
   # note every cell as it stands
   set cells {}

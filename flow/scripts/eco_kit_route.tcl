@@ -24,7 +24,12 @@ foreach net [$block getNets] {
 }
 puts "eco_kit_route: $open_nets nets to route"
 
-# route the open nets
+# route the whole block again
+# Only the global routes of the changed nets are new.
+source flow/scripts/route_access.tcl
+unroute_every_net $block
+
+# route in detail
 # Detailed routing runs in a session of its own. In one session after the
 # repairs and the incremental global route it ended in a segmentation fault.
 detailed_route -output_drc $reports/kit_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1

@@ -21,7 +21,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $open_nets nets to route"
 
-# route the changed nets and fill again
+# route the whole block again when any net is open
+# Only the global routes of the changed nets are new.
+if {$open_nets > 0} {
+  source flow/scripts/route_access.tcl
+  unroute_every_net $block
+}
+
+# route and fill again
 set violations 0
 if {$open_nets > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

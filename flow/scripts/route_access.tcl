@@ -53,3 +53,31 @@ proc unroute_no_access {block log_file} {
   puts "route_access: [dict size $nets] nets named in $log_file, $count unrouted"
   return $count
 }
+
+# Destroy the wires of every signal net, so that detailed_route routes the
+# whole block again on the global routes that the database keeps. An
+# incremental detailed route on a routed block of this size does not work
+# here: in run 15 its first pass read 976,581 violations at 30% (a full route
+# reads 3,755 there) and it ended in a segmentation fault after 50 minutes.
+# A net to route without global routes stops the stage.
+proc unroute_every_net {block} {
+  set count 0
+  set no_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend no_guides [$net getName]
+    }
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  if {[llength $no_guides]} {
+    error "route_access: [llength $no_guides] nets have no global routes, first [lrange $no_guides 0 4]"
+  }
+  puts "route_access: wires of $count nets destroyed"
+  return $count
+}
