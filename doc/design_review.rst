@@ -332,10 +332,11 @@ figures below are from run 12 and its full sign-off run.
      - closed: ``tests/unit/store`` writes zeros over ones, and its four-state
        run shows unknown read data after an idle cycle
    * - R3
-     - open: placed setup slack at SS was +11.7 ps (run 9), and the routed
-       design of run 15 misses setup at SS by 1.9 ps at 5 endpoints, without
-       the 30 ps kept for the kit update, since its timing ECO did not finish
-       (``signoff/pending``)
+     - open: placed setup slack at SS was +11.7 ps (run 9); the routed
+       design misses setup at SS by 1.9 ps at 5 endpoints in run 15 and by
+       11.5 ps at 7 endpoints in run 16, without the 30 ps kept for the kit
+       update, since the timing ECO has no detailed route that finishes on a
+       routed block (``signoff/pending``)
    * - R10, L4
      - open until the kit-update ECO
    * - L3
@@ -345,4 +346,7 @@ figures below are from run 12 and its full sign-off run.
    * - R11
      - open: in run 15 the port registers stand 15.2 ps from the mean at SS
        and 17.4 ps at FF against the 15 ps target (29.2 ps at SS in run 12),
-       inside sign-off's 30 ps
+       inside sign-off's 30 ps; in run 16 ``u_pix_in.port_beat[12]`` stands
+       25.3 ps from the mean at SS and 32.5 ps at FF, over the 30 ps limit,
+       after a tree whose port-register loop had not settled in its three
+       rounds

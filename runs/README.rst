@@ -154,3 +154,22 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      - 0
      - 13,849 (93,916 cells)
+   * - `16 <r16_repair_before_routing.rst>`_
+     - ``dd478a1`` RTL, ``6a432a7`` flow
+     - detailed routing with hold and slew repaired at global routing, final
+       views without the ECO
+     - -11.5
+     - -36.4
+     - -4.1 (FF)
+     - 0
+     - 0
+     - 13,998 (95,983 cells)
+   * - `17 <r17_kit_eco_trial.rst>`_
+     - ``6a432a7`` flow, on run 15's database
+     - kit-update ECO, routed again in full, derived extraction rules
+     - -16.2
+     - -68.5
+     - -7.4 (FF)
+     -
+     - 0
+     - 14,205 (96,460 cells)

@@ -13,56 +13,66 @@ a late kit update is taken by an ECO on its final database.
 
 <img src="doc/layout_routed.png" alt="Routed layout" width="640">
 
-The design is **not signed off**. Run 15 rebuilt the block from an empty
-build folder with the closure fixes (fixed outline, bump-pad feeds and a finer
-M8/M9 grid, port buffers, a planned `scan_en` tree, a clock tree built against
-clock-wire values fitted to routed trees) and routed it with no violation. Its
-timing ECO, which repaired setup and 1,006 hold endpoints, crashed in detailed
-routing for the second time, so sign-off judged the routed database without
-it. Of the checks that had finished when this was written (routing, DRC,
-gate-level simulation and mutants had not), all pass but three, each listed in
-`signoff/pending`:
-slack (setup -1.9 ps at SS, hold -13.0 ps at FF), electrical (35 pins over the
-slew limit at SS) and clock-pin slew (1 pin at 65.6 ps against 60 ps at TT).
-The static drop, which failed in run 12, now passes at 1.49% on `VDD` and
-1.47% on `VSS`. The kit-update ECO (`make eco-kit`) is written and its plans
-are checked, but it has not yet run on a final database, and release 1.0 is
-not made.
+The design is **not signed off**. Run 16 (commit `6a432a7`) rebuilt the
+clock tree and the routes of run 15's placed block with the repairs moved ahead
+of detailed routing: setup kept 8 ps in hand in the tree stage, slew and
+capacitance 10%, and hold and slew were repaired again on global-route
+parasitics. It routed with no violation. On the routed database, without a
+timing ECO, sign-off's design checks all pass but one, slack, which is listed
+in `signoff/pending`: setup misses by 11.5 ps at SS on 7 endpoints in `csc`
+and hold by 4.1 ps at FF on 6 scan hops. The slew,
+capacitance and clock-pin slew misses of run 15 are gone. The timing ECO that
+would repair these 13 endpoints has no detailed route that works on a routed
+block of this size: the router's incremental route reads about a million
+violations in its first pass and crashed twice, and the route that the ECO
+stage now uses, the whole block again on the kept global routes, routes clean
+but moves timing by 10 to 20 ps ([run 16](runs/r16_repair_before_routing.rst),
+[run 17](runs/r17_kit_eco_trial.rst)). The own clock check also fails: the
+port register `u_pix_in.port_beat[12]` stands 32.5 ps from the register mean
+at FF, over the 30 ps limit (run 15: 17.4 ps). The kit-update ECO ran as a
+trial on run 15's routed database: no banned cell is left and its clock tree
+meets 350 ps and 80 ps, but setup and hold miss. Release 1.0 is not made.
 
-`make signoff` has not yet run end to end from a clean checkout. Run 15's
-sign-off ran on a copy of its flow folder (`build/flow_r`) whose final views
-were written with `FINISH_FROM=route`, which is not the path of `make signoff`.
+`make signoff` has not yet run end to end from a clean checkout. Run 16's
+sign-off ran on a copy of its flow folder (`build/flow_hr`) whose final views
+were written with `FINISH_FROM=route`, which is not the path of `make signoff`. That run ended `SIGNOFF FAIL`: 25 checks
+passed; slack is open; electrical and clocks failed only on the pending rows for
+slew and clock-pin slew, which it found nothing under and which are now removed;
+and the record check failed, since `runs/signoff.csv` still holds run 12's
+figures (setup -31.2 ps, hold -31.2 ps) until a sign-off with `--record`
+writes them again.
 
 ## Targets and results
 
-The block's figures come from run 15 at commit `c4107f4` (the flow's inputs are
-unchanged up to this README's commit): the flow rebuilt from an
-empty build folder to the routed database, whose final views were written
-without the timing ECO (`FINISH_FROM=route`), since the ECO's detailed route
-crashed. Sign-off ran on them with `signoff run signoff/dms.toml -D
-flow=build/flow_r`. The kit-update ECO has not run on a final database yet.
+The block's figures come from run 16 at commit `6a432a7` (the flow's inputs are
+unchanged up to this README's commit): run 15's folder up to scan stitching,
+then the tree, global and detailed routing with the committed scripts, and the
+final views written without the timing ECO (`FINISH_FROM=route`). Sign-off ran
+on them with `signoff run signoff/dms.toml -D flow=build/flow_hr -j 7`. The
+kit-update ECO's figures come from run 17, a trial of `make eco-kit` on run
+15's routed database, not on run 16's.
 
-| Target | Limit | Block, run 15 | Kit-update ECO | Source |
+| Target | Limit | Block, run 16 | Kit-update ECO, run 17 (trial) | Source |
 |---|---|---|---|---|
 | Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench at `fe83526` |
 | Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench at `fe83526` |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 93,916 routed | not run | [run 1](runs/r01_synthesis_luma_taps.rst), [run 15](runs/r15_closure_calibrated_tree.rst) |
-| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]` | `check_floorplan.py`, run 15 |
-| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check at `fe83526` |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 95,983 routed | 96,460 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 16](runs/r16_repair_before_routing.rst), [run 17](runs/r17_kit_eco_trial.rst) |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]`, not yet signed off | `check_floorplan.py` |
+| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check, run 16 |
 | Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | | sign-off's bench, coverage and mutant checks at `fe83526` |
-| SLVT share | at most 25% of cells, no SLVT flop | 11.3%, no SLVT flop | not run | `check_vt.py` on the final netlist, run 15 |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.0 ps (mean 292.3 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | not run | `check_clock.sh` with the final parasitics, run 15 |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 53.4 ps at SS, 58.0 ps at FF | not run | same |
-| Port registers against the mean | target 15 ps at SS and FF | 15.2 ps at SS, 17.4 ps at FF | not run | same |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations; sign-off's routing and DRC checks had not finished when this was written (both passed on run 12) | not run | run 15 |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup -1.9 ps at SS (5 endpoints); hold -13.0 ps at FF (240 endpoints), -6.2 ps at TT, -0.3 ps at SS, without the timing ECO | not run | sign-off, run 15 |
-| Slew and capacitance | Liberty's and the SDC's limits | 35 slew misses at SS (worst 342.9 ps against 320 ps), no capacitance miss | not run | sign-off, run 15 |
-| Clock-pin slew at TT | 60 ps | 65.6 ps at 1 of 15,839 pins | not run | sign-off, run 15 |
-| Static IR drop | 3% a rail | 1.49% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 15 |
-| Power on the workload at TT | | 193.8 mW in run 12; run 15's power check passed, and its figure is not recorded since the run had not finished | not run | sign-off |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 15 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 15 |
-| Banned cells after the kit update | 0 | | not run | `check_banned.py` |
+| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.6%, no SLVT flop | `check_vt.py` on the final netlists |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 336.3 ps (mean 299.6 ps) | `check_clock.sh` with the final parasitics |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 50.9 ps at FF | 59.4 ps at SS, 59.1 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 25.3 ps at SS, **32.5 ps at FF (miss)** | 16.5 ps at SS, 17.1 ps at FF | same |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16 and 17 |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | **setup -11.5 ps at SS (7 endpoints), hold -4.1 ps at FF (6 endpoints)**, without the timing ECO; TT and SS hold pass | **setup -16.2 ps at SS, hold -7.4 ps at FF** (the ECO's own figures, derived rules) | sign-off, run 16; `eco_kit_final.tcl`, run 17 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off, run 16; run 17 |
+| Clock-pin slew at TT | 60 ps | no pin over | not judged | sign-off, run 16 |
+| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 16 |
+| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off, run 16 |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 16 |
+| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 16 |
+| Banned cells after the kit update | 0 | | 0 of 96,484 cells | `check_banned.py`, run 17 |
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
 estimates. The kit has a typical Liberty view of the macro only, which serves
@@ -81,6 +91,18 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 `make check-scan-faults`, `make flow-check-faults`).
 
 ## Known misses and weaknesses
+
+Three layout misses are open, with their records:
+
+- Slack on 13 endpoints of run 16 (`signoff/pending`), waiting on a timing ECO
+  whose detailed route keeps the wires of the untouched nets. OpenROAD's
+  incremental route fails on this block (run 16's record), and a full route
+  after the ECO moves timing by 10 to 20 ps (run 17).
+- The port register `u_pix_in.port_beat[12]` at 32.5 ps from the mean at FF
+  (limit 30 ps), found by `check_clock.sh`: the tree's port-register loop had
+  not settled after its three rounds.
+- The kit-update ECO misses setup (-16.2 ps) and hold (-7.4 ps) after its
+  route, for the same reason as the first.
 
 The sign-off mutant draw of the bench leaves two survivors, and the bench has
 one window that it cannot judge. Each is listed here with the work done on it.
@@ -108,21 +130,28 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
-Release 1.0 is not made, since neither level is signed off. The figures
-above are from commit `c4107f4`, which differs from the last release candidate
-(run 12, `dd478a1` RTL) as follows.
+Release 1.0 is not made, since neither level is signed off. The block's
+figures above are from commit `6a432a7` (run 16), which differs from the last
+release candidate (run 12, `dd478a1` RTL) as follows.
 
 - The IR drop closes: bumps on 16 um pads as feeds and M8/M9 straps at half
   the pitch took the worst drop from 5.40% to 1.49% (`VDD`) and from 4.36%
-  to 1.47% (`VSS`).
+  to 1.47% (`VSS`) in run 15.
 - The clock tree is built against clock-wire values fitted to routed trees:
-  SS insertion at most 323.0 ps (331.0 ps) and skew 53.4 ps (79.9 ps), with
-  room for the kit update's measured 10.8 ps.
-- Slew misses at SS fell from 2,671 to 35, capacitance misses from 16 to 0,
-  and clock pins over 60 ps at TT from 45 to 1.
+  SS insertion at most 323.4 ps (331.0 ps) and skew 54.3 ps (79.9 ps), with
+  room for the kit update's measured 10.8 ps. Split clock nets are halved
+  across their box, and no clock pin is over 60 ps at TT (45 in run 12).
+- Slew and capacitance are repaired with 10% in hand in the tree stage and
+  again on global-route parasitics, with hold: no slew or capacitance miss is
+  left (2,671 and 16 in run 12), and hold misses at FF fell from 240 endpoints
+  at -13.0 ps (run 15) to 6 at -4.1 ps.
+- The timing ECO repairs only where setup or hold misses, and both ECO routes
+  route the whole block again, since the router's incremental route does not
+  work on the routed block.
 - The outline is fixed in the floorplan script and in the locked limits.
-- The kit update is derived by script (`make kit`), and its ECO is written
-  (`make eco-kit`, `signoff/dms_eco.toml`), not yet run.
+- The kit update is derived by script (`make kit`), and its ECO
+  (`make eco-kit`, `signoff/dms_eco.toml`) ran as a trial on run 15's
+  database: 0 banned cells, timing not met.
 - Two mutant survivors are answered by proofs or bounded checks, and the bench
   judges a commit at a pixel reset with one clock held.
 
