@@ -11,7 +11,10 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 16" width="640">
+
+The picture is run 16's routed database (`scripts/layout_picture.py`): the 24 macros by store,
+logic, flops, clock cells and the clock routes.
 
 The design is **not signed off**. Run 16 (commit `6a432a7`) rebuilt the
 clock tree and the routes of run 15's placed block with the repairs moved ahead
