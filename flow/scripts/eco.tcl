@@ -6,20 +6,22 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 set started [clock seconds]
 
-# time on extracted parasitics
-# The SPEF is read again after the constraints, since OpenSTA times a load
-# set after it wrongly until then.
+# time on the parasitics that the route stage extracted from this database
+# Extraction in this session would drop the router's patches from every wire
+# that this stage writes back: the ECO databases of runs 12, 15 and 16 were
+# extracted here, and the router's first pass on them read about a million
+# violations at 30% and crashed, where the same routed database, read
+# without extraction, read none at 50%. The SPEF is read again after the
+# constraints, since OpenSTA times a load set after it wrongly until then.
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/6_eco_before.spef
 foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco_before.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/6_route.spef
 }
 set ::clock_tree_built 1
 read_sdc flow/dms.sdc
 set_propagated_clock [all_clocks]
 foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco_before.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/6_route.spef
 }
 set_dont_use $::env(FLOW_DONT_USE)
 set before_setup [worst_slack -corner slow -max]
