@@ -139,14 +139,25 @@ routes again, on top of its wires. Two fixes were tried:
       Completing 20% with 0 violations.
       Completing 30% with 1012432 violations.
 
-So the violations do not come from the untouched nets' global routes. The
-router reports them in the same stretch of its first pass whether 195 or
-2,479 nets are open, on a block that a full route finishes clean. Where they
-lie and of what kind is not known: the router writes its violation report
-only at the end of a pass, and a probe that routes this run's unchanged
-routed database for one pass (``build/drt_probe``) had not finished when this
-record was written. The timing ECO therefore still has no route that keeps
-the untouched wires, and the ECO stage as committed routes the whole block
+So the violations do not come from the untouched nets' global routes. A
+probe then read this run's routed database as the route stage wrote it
+(fillers removed, no net open, no extraction) and routed it for one pass at 7
+threads::
+
+    Completing 30% with 0 violations.
+    Completing 40% with 0 violations.
+    Completing 50% with 0 violations.
+
+(stopped there). The routed block itself is clean to the router. What the
+ECO databases have in common is that ``eco.tcl`` ran ``extract_parasitics`` on
+them before writing them back, and ``route.tcl`` already writes its database
+ahead of extraction because extraction drops the router's patches. Every
+routed net of an ECO database had lost its patches, which fits about a
+million violations. ``d8a29a6`` times the ECO on the route stage's SPEF
+instead, so that nothing is extracted in the session that writes the
+database. A trial of that ECO with the incremental route (``build/flow_he3``)
+was started at the end of this session and had no result when this record was
+written. Until it routes, the ECO stage as committed routes the whole block
 again (about 3 hours).
 
 Sign-off without the ECO
@@ -233,9 +244,10 @@ Against run 15
 Next
 ----
 
-* An ECO route that keeps the untouched wires. Until the router's
-  incremental pass works on this block, setup can be repaired by swapping
-  threshold flavors, which changes no footprint and needs no route (9 of the
-  17 gates on the worst path are RVT); the six hold misses need buffers.
+* The incremental ECO route on a database written without extraction
+  (``d8a29a6``); if it routes clean, both ECO routes go back to routing only
+  the open nets. Setup can also be repaired by swapping threshold flavors,
+  which changes no footprint and needs no route (9 of the 17 gates on the
+  worst path are RVT); the six hold misses need buffers.
 * The port-register loop in ``cts.tcl`` runs more rounds and measures after
   the last one.

@@ -26,10 +26,12 @@ in `signoff/pending`: setup misses by 11.5 ps at SS on 7 endpoints in `csc`
 and hold by 4.1 ps at FF on 6 scan hops. The slew,
 capacitance and clock-pin slew misses of run 15 are gone. The timing ECO that
 would repair these 13 endpoints has no detailed route that works on a routed
-block of this size: the router's incremental route reads about a million
-violations in its first pass and crashed twice, and the route that the ECO
-stage now uses, the whole block again on the kept global routes, routes clean
-but moves timing by 10 to 20 ps ([run 16](runs/r16_repair_before_routing.rst),
+block yet: the router's incremental route read about a million violations in
+its first pass and crashed twice, most likely because the ECO stage extracted
+parasitics in the session that wrote its database, which drops the router's
+patches (fixed in `d8a29a6`, not yet routed), and the route that the ECO stage
+now uses, the whole block again on the kept global routes, routes clean but
+moves timing by 10 to 20 ps ([run 16](runs/r16_repair_before_routing.rst),
 [run 17](runs/r17_kit_eco_trial.rst)). The own clock check also fails: the
 port register `u_pix_in.port_beat[12]` stands 32.5 ps from the register mean
 at FF, over the 30 ps limit (run 15: 17.4 ps). The kit-update ECO ran as a
@@ -98,9 +100,10 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 Three layout misses are open, with their records:
 
 - Slack on 13 endpoints of run 16 (`signoff/pending`), waiting on a timing ECO
-  whose detailed route keeps the wires of the untouched nets. OpenROAD's
-  incremental route fails on this block (run 16's record), and a full route
-  after the ECO moves timing by 10 to 20 ps (run 17).
+  whose detailed route keeps the wires of the untouched nets. The incremental
+  route failed on ECO databases that had been extracted in the session that
+  wrote them (run 16's record; the stage no longer extracts, not yet routed),
+  and a full route after the ECO moves timing by 10 to 20 ps (run 17).
 - The port register `u_pix_in.port_beat[12]` at 32.5 ps from the mean at FF
   (limit 30 ps), found by `check_clock.sh`: the tree's port-register loop had
   not settled after its three rounds.
@@ -148,9 +151,9 @@ release candidate (run 12, `dd478a1` RTL) as follows.
   again on global-route parasitics, with hold: no slew or capacitance miss is
   left (2,671 and 16 in run 12), and hold misses at FF fell from 240 endpoints
   at -13.0 ps (run 15) to 6 at -4.1 ps.
-- The timing ECO repairs only where setup or hold misses, and both ECO routes
-  route the whole block again, since the router's incremental route does not
-  work on the routed block.
+- The timing ECO repairs only where setup or hold misses and reads the route
+  stage's SPEF instead of extracting, and both ECO routes route the whole
+  block again until the incremental route is shown to work.
 - The outline is fixed in the floorplan script and in the locked limits.
 - The kit update is derived by script (`make kit`), and its ECO
   (`make eco-kit`, `signoff/dms_eco.toml`) ran as a trial on run 15's
