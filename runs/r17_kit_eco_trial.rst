@@ -38,9 +38,11 @@ Routing
 ``eco_kit_route.tcl``, with every signal wire destroyed first (``6a432a7``),
 routed 97,631 nets on the kept global routes in 10,780 s at 7 threads:
 0 violations, 0 antenna violations, 0 nets left open
-(``reports/kit_route.txt``). The incremental route of the open nets only,
-which this stage used before, reads the global routes of every net and
-routes the block twice over (run 16's record).
+(``reports/kit_route.txt``). The stage routes the whole block because the
+block's timing ECO route had failed on its incremental route (run 16's
+record). That failure most likely came from extraction in the timing ECO's
+own session, which ``eco_kit.tcl`` does not do (it reads the start stage's
+SPEF), so the kit ECO's incremental route was never tried and may work.
 
 Before and after
 ----------------
@@ -105,8 +107,8 @@ The ECO's edits, its banned-cell count and its clock tree work, and the
 full route is clean. Timing is not met: the route moved setup from +5.1 ps
 to -16.2 ps and hold from +4.0 ps to -7.4 ps, because every net was routed
 again. A repair before a full route cannot hold its margins through it; the
-repair has to come after it, on extracted parasitics, with a route that
-leaves the untouched nets in place.
+repair has to come after it, with a route that leaves the untouched nets in
+place.
 
 Not run
 -------
