@@ -80,7 +80,11 @@ block's registers, and the budgets assume that your ``clk_pix`` tree reaches
 the neighbours' pixel registers near 340 ps at SS, as the requirements give.
 
 The arrivals below are those of run 15's routed database (``reports/final.txt``,
-without the timing ECO).
+without the timing ECO). Run 16's tree, with the current scripts, has register
+means of 296.0 ps at SS, 229.0 ps at TT and 191.9 ps at FF, and puts the port
+register ``u_pix_in.port_beat[12]`` 25.3, 30.1 and 32.5 ps late at those
+corners, over the 30 ps that the budgets allow at TT and FF; that is an open
+miss of the block (``runs/r16_repair_before_routing.rst``).
 
 .. list-table::
    :header-rows: 1
