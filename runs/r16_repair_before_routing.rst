@@ -155,10 +155,17 @@ ahead of extraction because extraction drops the router's patches. Every
 routed net of an ECO database had lost its patches, which fits about a
 million violations. ``d8a29a6`` times the ECO on the route stage's SPEF
 instead, so that nothing is extracted in the session that writes the
-database. A trial of that ECO with the incremental route (``build/flow_he3``)
-was started at the end of this session and had no result when this record was
-written. Until it routes, the ECO stage as committed routes the whole block
-again (about 3 hours).
+database. A trial of that ECO (``build/flow_he3``, 300 s, the same -11.5 ps
+and -4.1 ps before repair, 99 cells changed, 195 nets open) followed by the
+incremental route of the open nets read::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 66 violations.
+
+where the extracted databases read about a million. The trial was still in
+its first pass when this record was written, so whether it finishes clean and
+what it gives for timing is not known. Until it does, the ECO stage as
+committed routes the whole block again (about 3 hours).
 
 Sign-off without the ECO
 ------------------------

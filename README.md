@@ -29,7 +29,7 @@ would repair these 13 endpoints has no detailed route that works on a routed
 block yet: the router's incremental route read about a million violations in
 its first pass and crashed twice, most likely because the ECO stage extracted
 parasitics in the session that wrote its database, which drops the router's
-patches (fixed in `d8a29a6`, not yet routed), and the route that the ECO stage
+patches (fixed in `d8a29a6`; a trial then read 66 violations at 30% of the first pass and had not finished), and the route that the ECO stage
 now uses, the whole block again on the kept global routes, routes clean but
 moves timing by 10 to 20 ps ([run 16](runs/r16_repair_before_routing.rst),
 [run 17](runs/r17_kit_eco_trial.rst)). The own clock check also fails: the
