@@ -5,18 +5,19 @@
 # prerequisites a second time.
 .SECONDEXPANSION:
 
-BACKEND_STAGES = stitch cts groute route eco final gds
+BACKEND_STAGES = stitch cts groute route eco eco_swap final gds
 BACKEND_CORNERS = flow/scripts/corners.tcl flow/scripts/clocks.tcl flow/dms.sdc constraints/func.sdc
 
 .PHONY: $(BACKEND_STAGES) pictures stages
-.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco_repaired.odb %/6_eco.odb %/6_final.odb %/6_final.gds \
-	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/eco_route.sha %/stamps/final.sha %/stamps/gds.sha
+.PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco_repaired.odb %/6_eco.odb %/6_eco_swap.odb %/6_final.odb %/6_final.gds \
+	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/eco_route.sha %/stamps/eco_swap.sha %/stamps/final.sha %/stamps/gds.sha
 
 stitch: $$(FLOW_DIR)/6_stitch.odb
 cts: $$(FLOW_DIR)/6_cts.odb
 groute: $$(FLOW_DIR)/6_groute.odb
 route: $$(FLOW_DIR)/6_route.odb
 eco: $$(FLOW_DIR)/6_eco.odb
+eco_swap: $$(FLOW_DIR)/6_eco_swap.odb
 final: $$(FLOW_DIR)/6_final.odb
 gds: $$(FLOW_DIR)/6_final.gds
 pictures: doc/layout_routed.png
@@ -62,7 +63,12 @@ pictures: doc/layout_routed.png
 	@cat $*/reports/eco_repair.txt
 
 %/stamps/eco_route.sha: %/6_eco_repaired.odb flow-force
-	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS))
+	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
+
+# ECO_ROUTE=incremental routes only the nets that the ECO opened; full
+# routes the whole block again on the kept global routes.
+ECO_ROUTE ?= incremental
+export ECO_ROUTE
 
 # A route that stops on a pin without access points is tried once more in a
 # fresh session, with the nets that its log names unrouted too.
@@ -77,10 +83,19 @@ pictures: doc/layout_routed.png
 	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null; }
 	@cat $*/reports/eco.txt
 
+# last misses by threshold-flavour swaps on the routed ECO, which change no wire
+%/stamps/eco_swap.sha: %/6_eco.odb flow-force
+	$(call flow_stamp,$*/6_eco.odb $*/6_eco.spef flow/scripts/eco_swap.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
+
+%/6_eco_swap.odb: %/stamps/eco_swap.sha
+	$(call flow_openroad,eco_swap)
+	@cat $*/reports/eco_swap.txt
+
 # final database, DEF, netlist and parasitics
-# The final views come from the ECO's database. FINISH_FROM=route takes the
-# routed database as it stands, for a run whose ECO did not complete.
-FINISH_FROM ?= eco
+# The final views come from the ECO's database after its swaps. FINISH_FROM=
+# route takes the routed database as it stands, for a run whose ECO did not
+# complete.
+FINISH_FROM ?= eco_swap
 export FINISH_FROM
 %/stamps/final.sha: %/6_$$(FINISH_FROM).odb flow-force
 	$(call flow_stamp,$*/6_$(FINISH_FROM).odb flow/scripts/finish.tcl $(BACKEND_CORNERS),$(FINISH_FROM))

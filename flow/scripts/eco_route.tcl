@@ -21,26 +21,47 @@ foreach net [$block getNets] {
 }
 puts "eco: $open_nets nets to route"
 
-# route the whole block again when any net is open
-# Only the global routes of the changed nets are new.
-if {$open_nets > 0} {
+# keep every untouched wire and route only the open nets
+# The databases that this stage reads are written before any extraction
+# (eco.tcl times on the route stage's SPEF), so the router's patches are
+# intact and its first pass finds the routed block clean. ECO_ROUTE=full
+# destroys every signal wire and routes the whole block again on the kept
+# global routes instead; that routes clean too, but moves timing by 10 to
+# 20 ps (run 17).
+if {$open_nets > 0 && [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   source flow/scripts/route_access.tcl
   unroute_every_net $block
 }
 
 # route and fill again
 set violations 0
+set antennas 0
 if {$open_nets > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {[file exists $reports/eco_drc.rpt]} {
     set violations [regexp -all {violation type} [read [open $reports/eco_drc.rpt]]]
   }
+  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
+}
+
+# count nets still open after routing
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+
+# keep a failed result apart from the stage's database
+if {$violations > 0 || $unrouted > 0} {
+  write_db $::env(FLOW_DIR)/6_eco_failed.odb
+  error "eco_route: $violations router violations, $unrouted nets unrouted"
 }
 write_db $::env(FLOW_DIR)/6_eco.odb
 
@@ -62,7 +83,7 @@ puts $report [format "setup TNS at SS (ps)  %8.1f" [total_negative_slack -corner
 puts $report [format "hold WNS at FF (ps)   %8.1f" [worst_slack -corner fast -min]]
 puts $report [format "hold TNS at FF (ps)   %8.1f" [total_negative_slack -corner fast -min]]
 puts $report [format "hold WNS at SS (ps)   %8.1f" [worst_slack -corner slow -min]]
-puts $report "nets routed $open_nets, router violations $violations"
+puts $report "nets routed $open_nets, router violations $violations, antenna violations $antennas"
 puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/eco_setup.txt
