@@ -48,7 +48,7 @@ $(ECO_DIR)/6_kit_repaired.odb: $(ECO_DIR)/stamps/kit.sha
 
 # detailed routing of the changed nets and fill
 $(ECO_DIR)/stamps/kit_route.sha: $(ECO_DIR)/6_kit_repaired.odb flow-force
-	$(call flow_stamp,$(ECO_DIR)/6_kit_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS))
+	$(call flow_stamp,$(ECO_DIR)/6_kit_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
 
 # A route that stops on a pin without access points is tried once more in a
 # fresh session, with the nets that its log names unrouted too.
@@ -63,9 +63,28 @@ $(ECO_DIR)/6_kit_routed.odb: $(ECO_DIR)/stamps/kit_route.sha
 	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >/dev/null; }
 	@cat $(ECO_DIR)/reports/kit_route.txt
 
+# timing fix on the routed ECO's own extraction, and its route
+$(ECO_DIR)/stamps/kit_fix.sha: $(ECO_DIR)/6_kit_routed.odb flow-force
+	$(call flow_stamp,$(ECO_DIR)/6_kit_routed.odb $(ECO_DIR)/6_kit_routed.spef flow/scripts/eco_kit_fix.tcl $(ECO_SHARED) $(ECO_KIT),$(FLOW_DONT_USE))
+
+$(ECO_DIR)/6_kit_fix_repaired.odb: $(ECO_DIR)/stamps/kit_fix.sha
+	$(call eco_openroad,eco_kit_fix)
+	@cat $(ECO_DIR)/reports/fix_repair.txt
+
+$(ECO_DIR)/stamps/kit_fix_route.sha: $(ECO_DIR)/6_kit_fix_repaired.odb flow-force
+	$(call flow_stamp,$(ECO_DIR)/6_kit_fix_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
+
+$(ECO_DIR)/6_kit_fixed.odb: $(ECO_DIR)/stamps/kit_fix_route.sha
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "eco: eco_kit_route (fix) started"
+	$(ECO_ENV) KIT_ROUTE=fix /usr/bin/time -f "eco: eco_kit_route (fix) took %e s, %M kB" \
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix_route.log flow/scripts/eco_kit_route.tcl >/dev/null \
+	|| { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/eco_kit_fix_route.log | tail -5; exit 1; }
+	@cat $(ECO_DIR)/reports/fix_route.txt
+
 # final database, DEF, netlist, parasitics and the figures against the start
-$(ECO_DIR)/stamps/kit_final.sha: $(ECO_DIR)/6_kit_routed.odb flow-force
-	$(call flow_stamp,$(ECO_DIR)/6_kit_routed.odb $(ECO_DIR)/reports/kit_start.txt flow/scripts/eco_kit_final.tcl $(ECO_SHARED) $(ECO_KIT))
+$(ECO_DIR)/stamps/kit_final.sha: $(ECO_DIR)/6_kit_fixed.odb flow-force
+	$(call flow_stamp,$(ECO_DIR)/6_kit_fixed.odb $(ECO_DIR)/reports/kit_start.txt flow/scripts/eco_kit_final.tcl $(ECO_SHARED) $(ECO_KIT))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/kit_final.sha
 	$(call eco_openroad,eco_kit_final)

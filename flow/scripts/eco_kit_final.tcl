@@ -4,7 +4,7 @@ set view_corners {slow SS fast FF typical TT}
 source flow/scripts/corners.tcl
 source flow/scripts/clocks.tcl
 source flow/scripts/eco_kit_measure.tcl
-read_db $::env(ECO_DIR)/6_kit_routed.odb
+read_db $::env(ECO_DIR)/6_kit_fixed.odb
 set kit_dir $::env(ECO_KIT_DIR)
 set reports $::env(ECO_DIR)/reports
 set final $::env(ECO_DIR)/6_final
