@@ -333,10 +333,10 @@ figures below are from run 12 and its full sign-off run.
        run shows unknown read data after an idle cycle
    * - R3
      - open: placed setup slack at SS was +11.7 ps (run 9); the routed
-       design misses setup at SS by 1.9 ps at 5 endpoints in run 15 and by
-       11.5 ps at 7 endpoints in run 16, without the 30 ps kept for the kit
-       update, since the timing ECO has no detailed route that finishes on a
-       routed block (``signoff/pending``)
+       design after its timing ECO meets setup at SS with +6.3 ps in run 18,
+       but without the 30 ps kept for the kit update: on the derived
+       extraction rules the same database reads -11.5 ps (run 19), which the kit
+       update's ECO has to repair
    * - R10, L4
      - open until the kit-update ECO
    * - L3
@@ -344,9 +344,7 @@ figures below are from run 12 and its full sign-off run.
        tree (limit 350 ps, 339.2 ps less the kit update's cost), skew 53.4 ps
        at SS and 58.0 ps at FF
    * - R11
-     - open: in run 15 the port registers stand 15.2 ps from the mean at SS
-       and 17.4 ps at FF against the 15 ps target (29.2 ps at SS in run 12),
-       inside sign-off's 30 ps; in run 16 ``u_pix_in.port_beat[12]`` stands
-       25.3 ps from the mean at SS and 32.5 ps at FF, over the 30 ps limit,
-       after a tree whose port-register loop had not settled in its three
-       rounds
+     - open against the target: in run 18 the port registers stand 14.9 ps
+       from the mean at SS, 17.4 ps at TT and 22.7 ps at FF, inside the
+       30 ps limit and over the 15 ps target at FF (run 16: 32.5 ps at FF
+       before the ECO's clock edit)

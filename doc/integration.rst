@@ -47,8 +47,9 @@ Each Liberty model is written in a session of its own with one corner loaded,
 from the mode's SDC without a driving cell, so its clock-to-output and port
 arcs are those of that corner alone. ``make check-views`` loads the LEF as a
 macro in an empty top and reads each Liberty model against the port budgets
-below. On run 15's routed database it found every port inside its budget at
-SS, FF and TT.
+below. On run 18's final database (``make views check-views
+FLOW_DIR=build/flow_h2``) it found every port inside its budget at SS, FF and
+TT (``0 failure(s)``).
 
 The Liberty models leave out the 5% derates, and they keep only the late
 clock-to-output of each output, so they read setup and hold better than the
@@ -79,12 +80,8 @@ of ``doc/interface.rst`` counts from the mean arrival of each clock at the
 block's registers, and the budgets assume that your ``clk_pix`` tree reaches
 the neighbours' pixel registers near 340 ps at SS, as the requirements give.
 
-The arrivals below are those of run 15's routed database (``reports/final.txt``,
-without the timing ECO). Run 16's tree, with the current scripts, has register
-means of 296.0 ps at SS, 229.0 ps at TT and 191.9 ps at FF, and puts the port
-register ``u_pix_in.port_beat[12]`` 25.3, 30.1 and 32.5 ps late at those
-corners, over the 30 ps that the budgets allow at TT and FF; that is an open
-miss of the block (``runs/r16_repair_before_routing.rst``).
+The arrivals below are those of run 18's final database (``reports/final.txt``
+and ``make check-clock-final``), which is the block after its timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +91,16 @@ miss of the block (``runs/r16_repair_before_routing.rst``).
      - Port registers from the mean (ps)
      - Offset in the budgets (ps)
    * - SS
-     - 292.3
-     - 15.2
+     - 295.9
+     - 14.9 (``u_pix_reset.u_sync.q``, early)
      - 60
    * - TT
-     - 225.7
-     - 14.5
+     - 229.0
+     - 17.4 (``u_pix_in.port_beat[12]``, late)
      - 46
    * - FF
-     - 188.8
-     - 18.2
+     - 191.9
+     - 22.7 (``u_pix_in.port_beat[12]``, late)
      - 40
 
 Balance your tree to the block's ``clk_pix`` pin so that the neighbours'

@@ -173,3 +173,13 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      - 0
      - 14,205 (96,460 cells)
+   * - `18 <r18_timing_eco_kept_wires.rst>`_
+     - ``dd478a1`` RTL, ``caf6f0d`` flow, on run 16's routed database
+     - timing ECO with a clock edit for the late port registers, routed
+       on the kept wires, final views
+     - +6.3
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 14,004 (96,058 cells)

@@ -4,17 +4,17 @@ dms,bench_drain_cycles,7735
 dms,bench_latency_cycles,7735
 dms,bench_line_period_cycles,1280
 dms,bench_line_stall_cycles,0
-dms,cell_area_um2,14026.7
+dms,cell_area_um2,14003.9
 dms,core_area_um2,54966
 dms,die_area_um2,57868
 dms,excepted_endpoints,1364
 dms,exceptions,16
-dms,hold_slack_ns,-0.031168
+dms,hold_slack_ns,0.00398
 dms,latency_excess_cycles,-2601
 dms,max_delays_ns,10.909
 dms,period_ns,0.909
-dms,power_mw,193.781
-dms,setup_slack_ns,-0.03116
+dms,power_mw,192.393
+dms,setup_slack_ns,0.006312
 dms,synth_cells,86259
-dms,timed_endpoints,71008
-dms,wire_length_um,630387
+dms,timed_endpoints,70930
+dms,wire_length_um,611947

@@ -11,72 +11,66 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout of run 16" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 18" width="640">
 
-The picture is run 16's routed database (`scripts/layout_picture.py`): the 24 macros by store,
-logic, flops, clock cells and the clock routes.
+The picture is run 18's final database (`scripts/layout_picture.py`): the 24
+macros by store, logic, flops, clock cells and the clock routes.
 
-The design is **not signed off**. Run 16 (commit `6a432a7`) rebuilt the
-clock tree and the routes of run 15's placed block with the repairs moved ahead
-of detailed routing: setup kept 8 ps in hand in the tree stage, slew and
-capacitance 10%, and hold and slew were repaired again on global-route
-parasitics. It routed with no violation. On the routed database, without a
-timing ECO, sign-off's design checks all pass but one, slack, which is listed
-in `signoff/pending`: setup misses by 11.5 ps at SS on 7 endpoints in `csc`
-and hold by 4.1 ps at FF on 6 scan hops. The slew,
-capacitance and clock-pin slew misses of run 15 are gone. The timing ECO that
-would repair these 13 endpoints has no detailed route that works on a routed
-block yet: the router's incremental route read about a million violations in
-its first pass and crashed twice, most likely because the ECO stage extracted
-parasitics in the session that wrote its database, which drops the router's
-patches (fixed in `d8a29a6`; a trial then read 66 violations at 30% of the first pass and had not finished), and the route that the ECO stage
-now uses, the whole block again on the kept global routes, routes clean but
-moves timing by 10 to 20 ps ([run 16](runs/r16_repair_before_routing.rst),
-[run 17](runs/r17_kit_eco_trial.rst)). The own clock check also fails: the
-port register `u_pix_in.port_beat[12]` stands 32.5 ps from the register mean
-at FF, over the 30 ps limit (run 15: 17.4 ps). The kit-update ECO ran as a
-trial on run 15's routed database: no banned cell is left and its clock tree
-meets 350 ps and 80 ps, but setup and hold miss. Release 1.0 is not made.
+**The block is signed off.** `signoff run signoff/dms.toml -D
+flow=build/flow_h2 -j 7 --record` on run 18's final views ended `SIGNOFF PASS
+dms: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults,
+record), with `signoff/pending` empty, and `runs/signoff.csv` holds its
+figures. The own checks pass on the same layout: the clock tree with the kit
+margin, port registers inside 30 ps, scan shift through 12 of 12 chains, the
+four-state reset on the final netlist, the SLVT share, the floorplan check and
+the views' read-back.
 
-`make signoff` has not yet run end to end from a clean checkout. Run 16's
-sign-off ran on a copy of its flow folder (`build/flow_hr`) whose final views
-were written with `FINISH_FROM=route`, which is not the path of `make signoff`. That run ended `SIGNOFF FAIL`: 25 checks
-passed; slack is open; electrical and clocks failed only on the pending rows for
-slew and clock-pin slew, which it found nothing under and which are now removed;
-and the record check failed, since `runs/signoff.csv` still holds run 12's
-figures (setup -31.2 ps, hold -31.2 ps) until a sign-off with `--record`
-writes them again.
+The block is run 18 (`runs/r18_timing_eco_kept_wires.rst`): run 16's routed
+database, then the timing ECO of commit `caf6f0d`. The ECO takes a delay
+buffer out ahead of the late pixel-input port registers, repairs setup with
+ten threshold-flavour swaps and two upsized cells and hold with 76 buffers,
+and routes only its 208 open nets on the kept wires of the others, with no
+router or antenna violation. Setup is +6.3 ps at SS and hold +4.0 ps at FF,
++5.0 ps at SS and +7.2 ps at TT; the port registers stand 14.9, 17.4 and
+22.7 ps from the register mean at SS, TT and FF. The run is a copy of run
+16's flow folder taken on from the ECO stage with `make`, not `make signoff`
+from an empty build folder, which has not run end to end.
+
+The kit-update ECO is not signed off. It is running on run 18's final
+database (run 19, `runs/r19_kit_eco.rst`): its edits leave no banned cell
+and its repair reads setup +5.2 ps and hold +4.0 ps before its route.
+Release 1.0 is not made.
 
 ## Targets and results
 
-The block's figures come from run 16 at commit `6a432a7` (the flow's inputs are
-unchanged up to this README's commit): run 15's folder up to scan stitching,
-then the tree, global and detailed routing with the committed scripts, and the
-final views written without the timing ECO (`FINISH_FROM=route`). Sign-off ran
-on them with `signoff run signoff/dms.toml -D flow=build/flow_hr -j 7`. The
-kit-update ECO's figures come from run 17, a trial of `make eco-kit` on run
-15's routed database, not on run 16's.
+The block's figures come from run 18: run 16's flow folder (commit
+`6a432a7` up to detailed routing) taken on with `make FLOW_DIR=build/flow_h2
+FLOW_THREADS=7 eco gds` at commit `caf6f0d`, and signed off with `signoff run
+signoff/dms.toml -D flow=build/flow_h2 -j 7 --record`. The kit-update ECO's
+figures come from run 17, a trial of `make eco-kit` on run 15's routed
+database; its run on run 18's database (run 19) had not finished its route
+when this was written.
 
-| Target | Limit | Block, run 16 | Kit-update ECO, run 17 (trial) | Source |
+| Target | Limit | Block, run 18 | Kit-update ECO, run 17 (trial) | Source |
 |---|---|---|---|---|
 | Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench at `fe83526` |
 | Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench at `fe83526` |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 95,983 routed | 96,460 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 16](runs/r16_repair_before_routing.rst), [run 17](runs/r17_kit_eco_trial.rst) |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 96,460 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 18](runs/r18_timing_eco_kept_wires.rst), [run 17](runs/r17_kit_eco_trial.rst) |
 | Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]`, not yet signed off | `check_floorplan.py` |
-| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check, run 16 |
+| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check, run 18 |
 | Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | | sign-off's bench, coverage and mutant checks at `fe83526` |
 | SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.6%, no SLVT flop | `check_vt.py` on the final netlists |
 | clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 336.3 ps (mean 299.6 ps) | `check_clock.sh` with the final parasitics |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 50.9 ps at FF | 59.4 ps at SS, 59.1 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 25.3 ps at SS, **32.5 ps at FF (miss)** | 16.5 ps at SS, 17.1 ps at FF | same |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16 and 17 |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | **setup -11.5 ps at SS (7 endpoints), hold -4.1 ps at FF (6 endpoints)**, without the timing ECO; TT and SS hold pass | **setup -16.2 ps at SS, hold -7.4 ps at FF** (the ECO's own figures, derived rules) | sign-off, run 16; `eco_kit_final.tcl`, run 17 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off, run 16; run 17 |
-| Clock-pin slew at TT | 60 ps | no pin over | not judged | sign-off, run 16 |
-| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 16 |
-| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off, run 16 |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 16 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 16 |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 48.0 ps at FF | 59.4 ps at SS, 59.1 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.5 ps at SS, 17.1 ps at FF | same; TT from `reports/final.txt` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16, 18 and 17 |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.3 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | **setup -16.2 ps at SS, hold -7.4 ps at FF** (the ECO's own figures, derived rules) | sign-off's slack check, run 18 (36 of 36); `eco_kit_final.tcl`, run 17 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off, run 18; run 17 |
+| Clock-pin slew at TT | 60 ps | no pin over | not judged | sign-off, run 18 |
+| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 18 |
+| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off, run 18 |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 18 |
+| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 18 |
 | Banned cells after the kit update | 0 | | 0 of 96,484 cells | `check_banned.py`, run 17 |
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
@@ -97,18 +91,24 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Three layout misses are open, with their records:
+Layout items still open, with their records:
 
-- Slack on 13 endpoints of run 16 (`signoff/pending`), waiting on a timing ECO
-  whose detailed route keeps the wires of the untouched nets. The incremental
-  route failed on ECO databases that had been extracted in the session that
-  wrote them (run 16's record; the stage no longer extracts, not yet routed),
-  and a full route after the ECO moves timing by 10 to 20 ps (run 17).
-- The port register `u_pix_in.port_beat[12]` at 32.5 ps from the mean at FF
-  (limit 30 ps), found by `check_clock.sh`: the tree's port-register loop had
-  not settled after its three rounds.
-- The kit-update ECO misses setup (-16.2 ps) and hold (-7.4 ps) after its
-  route, for the same reason as the first.
+- The port registers stand 22.7 ps from the register mean at FF in run 18,
+  inside the 30 ps limit and over the 15 ps target. The tree stage balances
+  its leaves on an M5 estimate of the clock wires, and most routed clock
+  segments lie on M2 to M4; the ECO's clock edit took the worst leaf from
+  32.5 ps to 22.7 ps.
+- The kit-update ECO is not signed off: its trial on run 15 (run 17) missed
+  setup (-16.2 ps) and hold (-7.4 ps) after a full route, and its run on run
+  18's database with the route on the kept wires and a timing-fix pass
+  (run 19) had not finished.
+- The detailed router sweeps the whole block in each of its first
+  iterations on an incremental route, so an ECO route takes about 2.5 hours
+  however few nets it routes (run 18).
+- `eco_route.tcl`'s own timing report reads the constraints before the SPEF;
+  on run 16's folder without the clock edit it read hold 5.5 ps lower than a
+  session that reads the SPEF first (run 18's record).
+- `make signoff` has not run end to end from an empty build folder.
 
 The sign-off mutant draw of the bench leaves two survivors, and the bench has
 one window that it cannot judge. Each is listed here with the work done on it.
@@ -136,10 +136,24 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
-Release 1.0 is not made, since neither level is signed off. The block's
-figures above are from commit `6a432a7` (run 16), which differs from the last
-release candidate (run 12, `dd478a1` RTL) as follows.
+Release 1.0 is not made, since the kit-update ECO is not signed off. The
+block's figures above are from run 18 (the timing ECO of commit `caf6f0d` on
+run 16's routed database), which differs from the last release candidate
+(run 12, `dd478a1` RTL) as follows.
 
+- The timing ECO routes only the nets it opens, on the kept wires of the
+  others, and times on the route stage's SPEF instead of extracting in the
+  session that writes its database: 208 nets routed with no violation, and
+  the slack it repaired held after the route (setup +6.3 ps, hold +4.0 ps).
+- The ECO takes a delay buffer out ahead of a leaf whose port registers land
+  late on the routed clock wires: `u_pix_in.port_beat` went from 32.5 ps to
+  22.7 ps from the mean at FF.
+- A swap stage after the ECO's route (`eco_swap.tcl`) mends the last setup
+  and hold misses by threshold-flavour swaps, which change no wire. It made
+  no swap in run 18; on run 16's routed database it closed setup from
+  -11.5 ps to +2.1 ps with 8 swaps.
+- The kit-update ECO routes on the kept wires too and has a timing-fix pass
+  on its own routed extraction, which run 19 is the first to run.
 - The IR drop closes: bumps on 16 um pads as feeds and M8/M9 straps at half
   the pitch took the worst drop from 5.40% to 1.49% (`VDD`) and from 4.36%
   to 1.47% (`VSS`) in run 15.
@@ -150,10 +164,9 @@ release candidate (run 12, `dd478a1` RTL) as follows.
 - Slew and capacitance are repaired with 10% in hand in the tree stage and
   again on global-route parasitics, with hold: no slew or capacitance miss is
   left (2,671 and 16 in run 12), and hold misses at FF fell from 240 endpoints
-  at -13.0 ps (run 15) to 6 at -4.1 ps.
-- The timing ECO repairs only where setup or hold misses and reads the route
-  stage's SPEF instead of extracting, and both ECO routes route the whole
-  block again until the incremental route is shown to work.
+  at -13.0 ps (run 15) to 6 at -4.1 ps (run 16), which the ECO closed.
+- The timing ECO repairs only where setup or hold misses, or where a port
+  register is more than 15 ps from the mean.
 - The outline is fixed in the floorplan script and in the locked limits.
 - The kit update is derived by script (`make kit`), and its ECO
   (`make eco-kit`, `signoff/dms_eco.toml`) ran as a trial on run 15's
@@ -183,7 +196,7 @@ Python 3.
 | `make test` | the project's checks, as CI runs them: model and unit benches, lint, sign-off's lock, design, bench and mutant checks, the flow through placement with sign-off's early checks and the floorplan check, and the own checks |
 | `make sim` | the testbench on the RTL, all 12 runs (`make sim RUN=workload` for one) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
-| `make stitch cts groute route eco final gds` | scan chains, clock trees, global and detailed routing, the timing ECO on the routed database, the final views and the GDS |
+| `make stitch cts groute route eco eco_swap final gds` | scan chains, clock trees, global and detailed routing, the timing ECO on the routed database and its route on the kept wires, threshold-flavour swaps for the last misses, the final views and the GDS |
 | `make views` | the block's hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode, pin table); `make check-views` reads them back as a top would |
 | `make kit` | the updated kit derived from the installed one into `build/kit/` (layer RC, extraction rules, banned cells) |
 | `make eco-kit` | the kit-update ECO on the block's final database into `build/eco/`, then the banned-cell count on its netlist; `make eco-kit-signoff` and `make eco-views` follow it |
