@@ -109,6 +109,11 @@ Layout items still open, with their records:
   on run 16's folder without the clock edit it read hold 5.5 ps lower than a
   session that reads the SPEF first (run 18's record).
 - `make signoff` has not run end to end from an empty build folder.
+- Global placement at 8 threads does not repeat exactly: from identical
+  floorplan, scan and grid databases, run 15's placement ended at an HPWL of
+  482,147.8 um and a clean-checkout build of commit `e2a618d` at
+  482,148.7 um. A rebuild from an empty folder therefore gives a layout close
+  to run 18's, not the same one, and its sign-off is still to be run.
 
 The sign-off mutant draw of the bench leaves two survivors, and the bench has
 one window that it cannot judge. Each is listed here with the work done on it.
