@@ -64,11 +64,20 @@ $(ECO_DIR)/6_kit_routed.odb: $(ECO_DIR)/stamps/kit_route.sha
 	@cat $(ECO_DIR)/reports/kit_route.txt
 
 # timing fix on the routed ECO's own extraction, and its route
+# The fix is the block's flavour-swap pass on the routed ECO, with the derived
+# RC and the banned cells barred, so that it changes no wire.
 $(ECO_DIR)/stamps/kit_fix.sha: $(ECO_DIR)/6_kit_routed.odb flow-force
-	$(call flow_stamp,$(ECO_DIR)/6_kit_routed.odb $(ECO_DIR)/6_kit_routed.spef flow/scripts/eco_kit_fix.tcl $(ECO_SHARED) $(ECO_KIT),$(FLOW_DONT_USE))
+	$(call flow_stamp,$(ECO_DIR)/6_kit_routed.odb $(ECO_DIR)/6_kit_routed.spef flow/scripts/eco_swap.tcl $(ECO_SHARED) $(ECO_KIT),$(FLOW_DONT_USE))
 
 $(ECO_DIR)/6_kit_fix_repaired.odb: $(ECO_DIR)/stamps/kit_fix.sha
-	$(call eco_openroad,eco_kit_fix)
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "eco: eco_kit_fix started"
+	$(ECO_ENV) SWAP_IN=$(ECO_DIR)/6_kit_routed.odb SWAP_SPEF=$(ECO_DIR)/6_kit_routed.spef \
+	  SWAP_RC=$(ECO_KIT_DIR)/setRC.tcl SWAP_OUT=$(ECO_DIR)/6_kit_fix_repaired.odb \
+	  SWAP_REPORT=$(ECO_DIR)/reports/fix_repair.txt SWAP_BANNED=$(ECO_KIT_DIR)/banned_cells.txt FLOW_DIR=$(ECO_DIR) \
+	  /usr/bin/time -f "eco: eco_kit_fix took %e s, %M kB" \
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix.log flow/scripts/eco_swap.tcl >/dev/null \
+	  || { grep -E '^\[ERROR|^Error' $(ECO_DIR)/logs/eco_kit_fix.log | tail -5; exit 1; }
 	@cat $(ECO_DIR)/reports/fix_repair.txt
 
 $(ECO_DIR)/stamps/kit_fix_route.sha: $(ECO_DIR)/6_kit_fix_repaired.odb flow-force

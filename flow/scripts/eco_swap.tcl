@@ -13,28 +13,42 @@
 # flop and an RVT hold buffer.
 # The outline and pins of both masters are compared before each swap.
 
+# The block's pass reads FLOW_DIR's routed ECO. The kit update's ECO runs the
+# same pass with SWAP_IN, SWAP_SPEF, SWAP_RC, SWAP_OUT, SWAP_REPORT and
+# SWAP_BANNED (its banned-cell list, which no swap may reach) set.
+proc swap_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
 set view_corners {slow SS fast FF typical TT}
 source flow/scripts/corners.tcl
-read_db $::env(FLOW_DIR)/6_eco.odb
+set swap_in [swap_setting SWAP_IN $::env(FLOW_DIR)/6_eco.odb]
+set swap_spef [swap_setting SWAP_SPEF $::env(FLOW_DIR)/6_eco.spef]
+set swap_out [swap_setting SWAP_OUT $::env(FLOW_DIR)/6_eco_swap.odb]
+set swap_report [swap_setting SWAP_REPORT $::env(FLOW_DIR)/reports/eco_swap.txt]
+set barred $::env(FLOW_DONT_USE)
+if {[set banned_file [swap_setting SWAP_BANNED ""]] ne ""} {
+  source flow/scripts/eco_kit_measure.tcl
+  set barred [concat $barred [dict keys [banned_cells $banned_file]]]
+}
+read_db $swap_in
 set db [ord::get_db]
 set block [ord::get_db_block]
-set reports $::env(FLOW_DIR)/reports
 set started [clock seconds]
 
 # time on the route's extraction of this database
 # The SPEF is read again after the constraints, since OpenSTA times a load
 # set after it wrongly until then.
-source $platform/setRC.tcl
+source [swap_setting SWAP_RC $platform/setRC.tcl]
 foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
+  read_spef -corner $corner $swap_spef
 }
 set ::clock_tree_built 1
 read_sdc flow/dms.sdc
 set_propagated_clock [all_clocks]
 foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
+  read_spef -corner $corner $swap_spef
 }
-set_dont_use $::env(FLOW_DONT_USE)
+set_dont_use $barred
 
 # the worst setup and hold slack at each corner, in ps
 proc slacks {} {
@@ -67,7 +81,7 @@ proc flavour_twin {master direction} {
   if {[llength [get_lib_cells -quiet [$twin getName]]] == 0} {
     return ""
   }
-  foreach pattern $::env(FLOW_DONT_USE) {
+  foreach pattern $::barred {
     if {[string match $pattern [$twin getName]]} {
       return ""
     }
@@ -185,8 +199,8 @@ for {set round 0} {$round < 400} {incr round} {
 }
 set after [slacks]
 
-set report [open $reports/eco_swap.txt w]
-puts $report "threshold-flavour swaps on the routed ECO, extracted parasitics, flow/dms.sdc"
+set report [open $swap_report w]
+puts $report "threshold-flavour swaps on $swap_in, $swap_spef, flow/dms.sdc"
 puts $report [format "%-22s %8s %8s" check before after]
 dict for {key value} $before {
   lassign [split $key ,] corner side
@@ -203,4 +217,4 @@ foreach line $swaps {
 }
 puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
 close $report
-write_db $::env(FLOW_DIR)/6_eco_swap.odb
+write_db $swap_out
