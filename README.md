@@ -36,9 +36,16 @@ router or antenna violation. Setup is +6.3 ps at SS and hold +4.0 ps at FF,
 16's flow folder taken on from the ECO stage with `make`, not `make signoff`
 from an empty build folder, which has not run end to end.
 
-The kit-update ECO is not signed off. It is running on run 18's final
-database (run 19, `runs/r19_kit_eco.rst`): its edits leave no banned cell
-and its repair reads setup +5.2 ps and hold +4.0 ps before its route.
+The kit-update ECO ran on run 18's final database (run 19,
+`runs/r19_kit_eco.rst`): no banned cell is left (0 of 97,686 cells), its
+route of 32,937 nets on the kept wires has no violation, and sixteen
+threshold-flavour swaps after the route give setup +0.2 ps at SS and hold
++1.2 ps at FF on the derived extraction rules, with SS insertion at most
+331.8 ps and skew 54.8 ps. Its sign-off with `signoff/dms_eco.toml` was
+running when this was written, so the ECO is not yet signed off. Its own
+checks pass: SLVT 11.4%, scan shift through 12 of 12 chains, the four-state
+reset, and the clock check inside 350 ps and 80 ps with port registers at
+16.5 ps (SS) and 27.4 ps (FF), inside 30 ps and over the 15 ps target.
 Release 1.0 is not made.
 
 ## Targets and results
@@ -47,31 +54,30 @@ The block's figures come from run 18: run 16's flow folder (commit
 `6a432a7` up to detailed routing) taken on with `make FLOW_DIR=build/flow_h2
 FLOW_THREADS=7 eco gds` at commit `caf6f0d`, and signed off with `signoff run
 signoff/dms.toml -D flow=build/flow_h2 -j 7 --record`. The kit-update ECO's
-figures come from run 17, a trial of `make eco-kit` on run 15's routed
-database; its run on run 18's database (run 19) had not finished its route
-when this was written.
+figures come from run 19, `make eco-kit eco-gds` on run 18's final database
+at commit `8a55742`.
 
-| Target | Limit | Block, run 18 | Kit-update ECO, run 17 (trial) | Source |
+| Target | Limit | Block, run 18 | Kit-update ECO, run 19 | Source |
 |---|---|---|---|---|
 | Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench at `fe83526` |
 | Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench at `fe83526` |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 96,460 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 18](runs/r18_timing_eco_kept_wires.rst), [run 17](runs/r17_kit_eco_trial.rst) |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 97,662 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 18](runs/r18_timing_eco_kept_wires.rst), [run 19](runs/r19_kit_eco.rst) |
 | Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]`, not yet signed off | `check_floorplan.py` |
 | Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check, run 18 |
 | Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | | sign-off's bench, coverage and mutant checks at `fe83526` |
-| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.6%, no SLVT flop | `check_vt.py` on the final netlists |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 336.3 ps (mean 299.6 ps) | `check_clock.sh` with the final parasitics |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 48.0 ps at FF | 59.4 ps at SS, 59.1 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.5 ps at SS, 17.1 ps at FF | same; TT from `reports/final.txt` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16, 18 and 17 |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.3 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | **setup -16.2 ps at SS, hold -7.4 ps at FF** (the ECO's own figures, derived rules) | sign-off's slack check, run 18 (36 of 36); `eco_kit_final.tcl`, run 17 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off, run 18; run 17 |
+| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.4%, no SLVT flop | `check_vt.py` on the final netlists |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 331.8 ps (mean 303.9 ps) | `check_clock.sh` with the final parasitics |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 48.0 ps at FF | 54.8 ps at SS, 52.8 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.5 ps at SS, **27.4 ps at FF (target missed)** | same; TT from `reports/final.txt` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16, 18 and 19 |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.3 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | setup +0.2 ps at SS; hold +1.2 ps at FF, +10.9 ps at SS, +8.6 ps at TT (the ECO's own figures, derived rules) | sign-off's slack check, run 18 (36 of 36); `eco_kit_final.tcl` and `eco_swap.tcl`, run 19 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss (the ECO's own figures) | sign-off, run 18; run 19 |
 | Clock-pin slew at TT | 60 ps | no pin over | not judged | sign-off, run 18 |
 | Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 18 |
 | Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off, run 18 |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | not run | `scan_shift.sh` on the final database, run 18 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | not run | `four_state.sh`, run 18 |
-| Banned cells after the kit update | 0 | | 0 of 96,484 cells | `check_banned.py`, run 17 |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database, runs 18 and 19 |
+| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | pass on the final netlist | `four_state.sh`, runs 18 and 19 |
+| Banned cells after the kit update | 0 | | 0 of 97,686 cells | `check_banned.py`, run 19 |
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
 estimates. The kit has a typical Liberty view of the macro only, which serves
@@ -98,10 +104,10 @@ Layout items still open, with their records:
   its leaves on an M5 estimate of the clock wires, and most routed clock
   segments lie on M2 to M4; the ECO's clock edit took the worst leaf from
   32.5 ps to 22.7 ps.
-- The kit-update ECO is not signed off: its trial on run 15 (run 17) missed
-  setup (-16.2 ps) and hold (-7.4 ps) after a full route, and its run on run
-  18's database with the route on the kept wires and a timing-fix pass
-  (run 19) had not finished.
+- The kit-update ECO (run 19) keeps 0.2 ps of setup at SS and 1.2 ps of
+  hold at FF on its own timing; its sign-off was not finished when this was
+  written, and its port registers stand 27.4 ps from the mean at FF, over the
+  15 ps target.
 - The detailed router sweeps the whole block in each of its first
   iterations on an incremental route, so an ECO route takes about 2.5 hours
   however few nets it routes (run 18).
