@@ -183,3 +183,13 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      - 0
      - 14,004 (96,058 cells)
+   * - `19 <r19_kit_eco.rst>`_
+     - ``8a55742`` flow, on run 18's final database
+     - kit-update ECO routed on the kept wires, flavour swaps, derived
+       extraction rules
+     - +0.2
+     - 0.0
+     - +1.2 (FF)
+     -
+     - 0
+     - 14,291 (97,662 cells)
