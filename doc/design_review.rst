@@ -337,8 +337,13 @@ figures below are from run 12 and its full sign-off run.
        but without the 30 ps kept for the kit update: on the derived
        extraction rules the same database reads -11.5 ps (run 19), which the kit
        update's ECO has to repair
-   * - R10, L4
-     - open until the kit-update ECO
+   * - L4
+     - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
+       (``check_banned.py``), the stack rule's cells among them
+   * - R10
+     - open until the ECO's sign-off: in run 19 the remap of 1,573 AND-OR
+       cells and its route left setup at -15.5 ps at SS, and 16 flavour swaps
+       took it to +0.2 ps on the ECO's own timing, without the 30 ps margin
    * - L3
      - closed by run 15: SS insertion delay is at most 323.0 ps on the routed
        tree (limit 350 ps, 339.2 ps less the kit update's cost), skew 53.4 ps
