@@ -155,4 +155,9 @@ Own checks on the final database, all PASS:
 Sign-off, ``signoff run signoff/dms_eco.toml -D flow=build/flow_h2 -D
 eco=build/eco_h2 -j 9 --out build/signoff/dms_eco_h2``, was running when
 this record was written; its first checks passed (lock, size, bench,
-coverage, equiv, placement).
+coverage, equiv, placement, crossings), and ``frozen`` failed on placement
+(listed in ``signoff/pending``): 15 cells stand elsewhere than in the block's
+database. Fourteen are the tree's load cells ``clkload*``, INVx1 in the block,
+which the ban on x1 inverters made INVx2, one site wider, so the legalizer
+shifted them by one site or a row. The fifteenth, ``hold9799``, kept its cell
+and moved anyway. ``[frozen].except`` covers only the ``_*_`` logic cells.

@@ -43,8 +43,9 @@ threshold-flavour swaps after the route give setup +0.2 ps at SS and hold
 +1.2 ps at FF on the derived extraction rules, with SS insertion at most
 331.8 ps and skew 54.8 ps. Its sign-off with `signoff/dms_eco.toml` was
 running when this was written and had already failed one item, listed in
-`signoff/pending`: 15 clock-tree load cells moved by up to 0.8 um in the
-ECO's legalization, against the `[frozen]` placement of the block's database.
+`signoff/pending`: against the `[frozen]` placement of the block's database,
+its legalization moved 14 clock-tree load cells, which the ban on x1
+inverters made one site wider, and one hold buffer.
 The ECO is not signed off. Its own
 checks pass: SLVT 11.4%, scan shift through 12 of 12 chains, the four-state
 reset, and the clock check inside 350 ps and 80 ps with port registers at
@@ -109,7 +110,8 @@ Layout items still open, with their records:
   32.5 ps to 22.7 ps.
 - The kit-update ECO (run 19) keeps 0.2 ps of setup at SS and 1.2 ps of
   hold at FF on its own timing; its sign-off fails the `[frozen]` placement
-  of 15 clock-tree load cells that its legalization moved (`signoff/pending`),
+  of 14 clock-tree load cells and one hold buffer that its legalization moved
+  (`signoff/pending`),
   and its port registers stand 27.4 ps from the mean at FF, over the 15 ps
   target.
 - The detailed router sweeps the whole block in each of its first
