@@ -66,8 +66,16 @@ if {$violations > 0 || $unrouted > 0} {
 write_db $::env(FLOW_DIR)/6_eco.odb
 
 # time the result on fresh parasitics
+# As in the ECO and swap stages, the SPEF is read before the constraints and
+# again after them, since OpenSTA times a load set after it wrongly until
+# then. Read after the constraints alone, run 18's report gave hold -1.5 ps
+# at FF where the swap stage read +4.0 ps on the same database and SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_eco.spef
+source $platform/setRC.tcl
+foreach corner [dict keys $view_corners] {
+  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
+}
 set ::clock_tree_built 1
 read_sdc flow/dms.sdc
 set_propagated_clock [all_clocks]

@@ -117,9 +117,11 @@ Layout items still open, with their records:
 - The detailed router sweeps the whole block in each of its first
   iterations on an incremental route, so an ECO route takes about 2.5 hours
   however few nets it routes (run 18).
-- `eco_route.tcl`'s own timing report reads the constraints before the SPEF;
+- `eco_route.tcl`'s own timing report read the constraints before the SPEF;
   on run 16's folder without the clock edit it read hold 5.5 ps lower than a
-  session that reads the SPEF first (run 18's record).
+  session that reads the SPEF first (run 18's record). The script now reads
+  the SPEF before and after the constraints, as the ECO and swap stages do;
+  no run has used the change yet.
 - `make signoff` has not run end to end from an empty build folder.
 - Global placement at 8 threads does not repeat exactly: from identical
   floorplan, scan and grid databases, run 15's placement ended at an HPWL of
