@@ -9,10 +9,17 @@ ECO_FROM ?= $(FLOW_DIR)/6_final.odb
 ECO_SIGNOFF_OUT ?= build/signoff/dms_eco
 
 ECO_KIT = $(ECO_KIT_DIR)/setRC.tcl $(ECO_KIT_DIR)/rcx_patterns.rules $(ECO_KIT_DIR)/banned_cells.txt
-ECO_SHARED = flow/scripts/eco_kit_measure.tcl flow/scripts/eco_kit_cells.tcl $(BACKEND_CORNERS)
+ECO_SHARED = flow/scripts/eco_kit_measure.tcl flow/scripts/eco_kit_cells.tcl flow/scripts/eco_lock.tcl $(BACKEND_CORNERS)
 ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_FROM=$(ECO_FROM) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_DONT_USE='$(FLOW_DONT_USE)'
 
-.PHONY: eco-kit eco-gds eco-kit-clock eco-kit-plans eco-kit-plans-fault eco-kit-signoff
+.PHONY: eco-kit eco-gds eco-kit-clock eco-kit-plans eco-kit-plans-fault eco-kit-signoff check-eco-lock
+
+# The ECO's legalization keeps the kept cells in place: widened and rewired
+# cells on the placed database, with the ECO's locking and with none (the bad
+# input, which must move some).
+ECO_LOCK_DB ?= $(FLOW_DIR)/5_place.odb
+check-eco-lock:
+	bash tests/eco_lock/run.sh $(ECO_LOCK_DB) build/checks/eco_lock
 
 # The banned-cell check runs on each call, so that a final database with a
 # banned cell left never passes for a finished ECO.

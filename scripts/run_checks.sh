@@ -47,6 +47,7 @@ ci_checks() {
   check flow_early make flow-early
   check flow_floorplan make flow-check
   check flow_floorplan_faults make flow-check-faults
+  check eco_lock make check-eco-lock
 
   # own checks: four-state reset on RTL and netlist, threshold flavors, and their bad inputs
   check fourstate make check-fourstate

@@ -4,6 +4,7 @@ source flow/scripts/corners.tcl
 source flow/scripts/clocks.tcl
 source flow/scripts/eco_kit_measure.tcl
 source flow/scripts/eco_kit_cells.tcl
+source flow/scripts/eco_lock.tcl
 read_db $::env(ECO_FROM)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [cell_state $inst]
   }
 }
+set places [note_places $block]
 
 # open the routed database for edits
 # A new session starts the router with no layer settings, so those of the
@@ -216,21 +218,24 @@ measure_sinks
 lassign [sink_spread clk_pix 1] sink_count repair_low repair_mean repair_high
 
 # legalize the new and changed cells alone
-# Every other placed cell is locked for the legalizer, so that its wires
-# stay valid, and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# The cells that keep their places (eco_lock.tcl) are locked for the
+# legalizer and placed again after it. The logic cells, named `_*_`, may
+# move, and so may the clock tree's dummy loads (clkload*), which the ban on
+# x1 inverters makes one site wider: both are in the sign-off's [frozen]
+# except list. Any other cell that moves fails the stage here, ahead of the
+# route, since the sign-off would fail it.
+set logic {_*_}
+set excepted {_*_ clkload*}
+lassign [lock_kept_cells $block $places $logic] locked freed displaced
+puts "eco_kit: [llength $locked] cells locked, [llength $freed] logic cells freed under wider cells, [llength $displaced] wider cells displaced"
 detailed_placement -max_displacement {20 20}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement -verbose
+set moved [moved_kept_cells $block $places $excepted]
+if {[llength $moved]} {
+  write_db $eco_dir/6_kit_failed.odb
+  error "eco_kit: [llength $moved] cells outside the frozen except list moved in legalization: [join [lrange $moved 0 19] {, }]"
+}
 
 # unroute every net whose pins changed or moved
 set changed 0
@@ -272,6 +277,7 @@ puts $report [format "%-24s %8s %8s %8s" "" start edits repair]
 puts $report [format "%-24s %8.1f %8.1f %8.1f" "setup WNS at SS (ps)" $start_setup $edit_setup $repair_setup]
 puts $report [format "%-24s %8.1f %8.1f %8.1f" "hold WNS at FF (ps)" $start_hold $edit_hold $repair_hold]
 puts $report "cells changed $changed, nets unrouted $unrouted"
+puts $report "cells locked in legalization [llength $locked], logic cells freed under wider cells [llength $freed], wider cells displaced [llength $displaced]: $displaced"
 puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
 close $report
 
