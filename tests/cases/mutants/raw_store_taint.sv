@@ -234,4 +234,108 @@ module raw_store_taint
     end
   end
 
+`ifdef INVARIANTS
+  // Rules that make the check inductive. Each lagging position is one beat
+  // ahead of the next one down the pipeline, starts again only at (0, 0) and
+  // stops only below the stripe.
+  function automatic logic follows(pos_t later, pos_t earlier, logic [10:0] width);
+    if (earlier.col == width - 11'd1) begin
+      follows = later.row == earlier.row + 1'b1 && later.col == '0;
+    end else begin
+      follows = later.row == earlier.row && later.col == earlier.col + 1'b1;
+    end
+  endfunction
+
+  pos_t [4:0] stage;
+  logic [2:0] phase;
+  logic       macro_used;
+  logic       deferred;
+  logic [3:1] in_flight;
+  logic       refill_in_time;
+
+  assign stage = {original.rb_pos, original.rb_center, original.rb_column_pos,
+                  original.rb_entry_pos, rb_in_pos};
+  assign phase = original.rb_position.phase;
+  assign macro_used = original.rb_ring[2] || original.rb_ring[3] || original.rb_ring[4];
+  assign deferred = original.rb_deferred[3];
+  assign in_flight = {original.rb_ready[3], original.rb_landing[3], original.rb_issued[3]};
+  assign refill_in_time = (deferred && phase == 3'd0)
+                       || (in_flight[1] && phase <= 3'd1)
+                       || (in_flight[2] && phase <= 3'd2)
+                       || (in_flight[3] && phase <= 3'd3);
+
+  // registered flags of the lagging stream
+  always_comb begin
+    if (!rst) begin
+      for (int slot = 0; slot < 5; slot++) begin
+        assert (original.rb_phase[slot] == (phase == 3'(slot)));
+      end
+      for (int macro = 0; macro < 6; macro++) begin
+        assert (original.rb_ring[macro] == (original.rb_position.base == 3'(macro)));
+      end
+      for (int index = 0; index < 3; index++) begin
+        assert (original.rb_column_start[index] == (original.rb_column_pos.col == COL_BITS'(index)));
+      end
+    end
+  end
+
+  // positions and line ends
+  always_comb begin
+    if (!rst) begin
+      assert (original.rb_position.last_column == params.width - 11'd1);
+      if (original.rb_column_pos.live) begin
+        assert (original.rb_line_end == (original.rb_column_pos.col == params.width - 11'd1));
+      end
+      for (int index = 0; index < 5; index++) begin
+        if (stage[index].live) begin
+          assert (stage[index].col < params.width);
+        end
+      end
+      for (int index = 1; index < 5; index++) begin
+        if (stage[index].live && stage[index-1].live) begin
+          assert (follows(stage[index-1], stage[index], params.width));
+        end
+        if (stage[index-1].live && !stage[index].live) begin
+          assert (stage[index-1].row == '0 && stage[index-1].col == '0);
+        end
+        if (stage[index].live && stage[index].row < ROW_BITS'(params.height)) begin
+          assert (stage[index-1].live);
+        end
+      end
+    end
+  end
+
+  // A marked next word waits only in rows that do not use macro 3, or with a
+  // read of macro 3 under way that lands before the current word ends.
+  always_comb begin
+    if (!rst && original.rb_column_pos.live) begin
+      assert (!(current_marked && macro_used));
+      assert (column_marked == '0);
+      if (macro_used) begin
+        if (next_marked) begin
+          assert (refill_in_time);
+        end
+        if (alone_issued[1]) begin
+          assert (deferred && phase == 3'd0);
+        end
+        if (alone_issued[2]) begin
+          assert ((deferred && phase == 3'd0) || (in_flight[1] && phase <= 3'd1));
+        end
+        if (alone_issued[3]) begin
+          assert (refill_in_time || in_flight[3]);
+        end
+      end
+    end
+    if (!rst && original.rb_center.live) begin
+      assert (marks.early[0] == '0);
+      if (original.rb_center.col != '0) begin
+        assert (marks.held[2] == '0);
+      end
+    end
+    if (!rst && rb_pos.live && rb_pos.row < ROW_BITS'(params.height)) begin
+      assert (marks.held[1] == '0);
+    end
+  end
+`endif
+
 endmodule

@@ -142,9 +142,10 @@ one window that it cannot judge. Each is listed here with the work done on it.
   because its only effect is an extra load of macro 3's next-word register,
   which the deferred read overwrites at least a beat before that word is used.
   `tests/cases/mutants/raw_store_taint.sby` follows that load to the window
-  and finds no use in 83 steps (41 cycles) from reset. The unbounded proof gave
-  no result in 26 minutes, so this is a bounded check and not a proof. A
-  `clk_pix` reset that cuts a deferred read is the case it leaves open.
+  and proves by k-induction that it never reaches a live center in the stripe
+  (task `induction`, about 3 s, with asserted lemmas). The proof includes a
+  `clk_pix` reset that cuts a deferred read. On the mutant whose macro 3 never
+  issues its deferred read, the same proof fails (task `induction_lost`).
 - With both clocks running, `COMMIT_DROPPED` for a commit open at the fall of
   `rst_pix_n` follows whether the acknowledge or the reset reached `clk_cfg`
   first. No other port shows that order, so the bench accepts either outcome in
@@ -190,8 +191,9 @@ run 16's routed database), which differs from the last release candidate
 - The kit update is derived by script (`make kit`), and its ECO
   (`make eco-kit`, `signoff/dms_eco.toml`) ran as a trial on run 15's
   database: 0 banned cells, timing not met.
-- Two mutant survivors are answered by proofs or bounded checks, and the bench
-  judges a commit at a pixel reset with one clock held.
+- Both mutant survivors are shown unkillable from the ports by k-induction
+  proofs (mutant 26 had only a bounded check before), and the bench judges a
+  commit at a pixel reset with one clock held.
 
 ## RTL freeze
 
