@@ -1,7 +1,12 @@
 # DMS ECO routing
 
 source flow/scripts/corners.tcl
-read_db $::env(FLOW_DIR)/6_eco_repaired.odb
+set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$mode eq "held"} {
+  read_db $::env(FLOW_DIR)/6_eco_access.odb
+} else {
+  read_db $::env(FLOW_DIR)/6_eco_repaired.odb
+}
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 set started [clock seconds]
@@ -22,13 +27,16 @@ foreach net [$block getNets] {
 puts "eco: $open_nets nets to route"
 
 # keep every untouched wire and route only the open nets
+# ECO_ROUTE=held turns the kept nets into special nets for the route
+# (route_kept.tcl), so that the router's first passes route the open nets
+# alone; its pin access ran in a session of its own (eco_access.tcl).
 # The databases that this stage reads are written before any extraction
 # (eco.tcl times on the route stage's SPEF), so the router's patches are
 # intact and its first pass finds the routed block clean. ECO_ROUTE=full
 # destroys every signal wire and routes the whole block again on the kept
 # global routes instead; that routes clean too, but moves timing by 10 to
 # 20 ps (run 17).
-if {$open_nets > 0 && [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+if {$open_nets > 0 && $mode eq "full"} {
   source flow/scripts/route_access.tcl
   unroute_every_net $block
 }
@@ -36,8 +44,18 @@ if {$open_nets > 0 && [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "fu
 # route and fill again
 set violations 0
 set antennas 0
-if {$open_nets > 0} {
+if {$open_nets > 0 && $mode eq "held"} {
+  source flow/scripts/route_kept.tcl
+  set held [hold_kept_nets $block [changed_areas $block 500 5000]]
+  set failed [catch {detailed_route -no_pin_access -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  release_kept_nets $held
+  if {$failed} {
+    error $message
+  }
+} elseif {$open_nets > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {$open_nets > 0} {
   if {[file exists $reports/eco_drc.rpt]} {
     set violations [regexp -all {violation type} [read [open $reports/eco_drc.rpt]]]
   }
