@@ -48,9 +48,12 @@ if {$open_nets > 0 && $mode eq "held"} {
   source flow/scripts/route_kept.tcl
   set held [hold_kept_nets $block [changed_areas $block 500 5000]]
   set failed [catch {detailed_route -no_pin_access -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  release_kept_nets $held
+  set replaced [release_kept_nets $held]
   if {$failed} {
     error $message
+  }
+  if {$replaced} {
+    error "eco_route: the router wired $replaced held nets"
   }
 } elseif {$open_nets > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
