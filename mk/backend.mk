@@ -77,8 +77,10 @@ export ECO_ROUTE
 # fresh session, with the nets that its log names unrouted too.
 %/6_eco.odb: %/stamps/eco_route.sha
 	@mkdir -p $*/logs $*/reports
-	$(if $(filter held,$(ECO_ROUTE)),$(FLOW_ENV) /usr/bin/time -f "flow: eco_access took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_access.log flow/scripts/eco_access.tcl >/dev/null)
+	if [ "$(ECO_ROUTE)" = held ]; then \
+	  $(FLOW_ENV) /usr/bin/time -f "flow: eco_access took %e s, %M kB" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_access.log flow/scripts/eco_access.tcl >/dev/null; \
+	fi
 	@echo "flow: eco_route started"
 	$(FLOW_ENV) /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null \
