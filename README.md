@@ -41,16 +41,30 @@ The kit-update ECO ran on run 18's final database (run 19,
 route of 32,937 nets on the kept wires has no violation, and sixteen
 threshold-flavour swaps after the route give setup +0.2 ps at SS and hold
 +1.2 ps at FF on the derived extraction rules, with SS insertion at most
-331.8 ps and skew 54.8 ps. Its sign-off with `signoff/dms_eco.toml` was
-running when this was written and had already failed one item, listed in
-`signoff/pending`: against the `[frozen]` placement of the block's database,
-its legalization moved 14 clock-tree load cells, which the ban on x1
-inverters made one site wider, and one hold buffer.
+331.8 ps and skew 54.8 ps. Its sign-off with `signoff/dms_eco.toml` did not
+end, since the machine was stopped, but had already failed one item, listed
+in `signoff/pending`: against the `[frozen]` placement of the block's
+database, its legalization moved 14 clock-tree load cells, which the ban on
+x1 inverters made one site wider, and one hold buffer. `eco_kit.tcl` now
+locks every cell whose master and place are unchanged, keeps wider cells at
+their origin, and stops ahead of the route if a cell outside the `[frozen]`
+except list (now the logic cells and the tree's dummy loads) moves
+(`make check-eco-lock`); no ECO has run with it yet.
 The ECO is not signed off. Its own
 checks pass: SLVT 11.4%, scan shift through 12 of 12 chains, the four-state
 reset, and the clock check inside 350 ps and 80 ps with port registers at
 16.5 ps (SS) and 27.4 ps (FF), inside 30 ps and over the 15 ps target.
 Release 1.0 is not made.
+
+A rebuild of the block from an empty `build/` (run 20,
+`runs/r20_clean_rebuild_held_route.rst`, `make FLOW_THREADS=14 gds`) came
+through synthesis, placement, the tree, global and detailed routing with
+run 16's figures again, and its timing ECO made run 18's edits. Its ECO
+route, the first with the kept nets held as special nets, routed its 208
+nets with no violation in 4,356 s at 14 threads and read setup +6.4 ps at SS
+and hold +4.0 ps at FF. Its final stages and `make signoff` were still
+running when this was written, so `make signoff` from an empty build folder
+has still not ended with a sign-off.
 
 ## Targets and results
 
@@ -115,8 +129,13 @@ Layout items still open, with their records:
   and its port registers stand 27.4 ps from the mean at FF, over the 15 ps
   target.
 - The detailed router sweeps the whole block in each of its first
-  iterations on an incremental route, so an ECO route takes about 2.5 hours
-  however few nets it routes (run 18).
+  iterations on an incremental route, so an ECO route took about 2.5 hours
+  for 208 nets in run 18. The ECO route now holds the kept nets as special
+  nets (`ECO_ROUTE=held`, `flow/scripts/route_kept.tcl`), which keeps their
+wires exactly, but in run 20 the first two passes still swept the whole
+block at 32 minutes each (14 threads), so the route took 73 minutes.
+  The kit-update ECO's route still runs with every net a signal net, since
+  its edits touch cells all over the block.
 - `eco_route.tcl`'s own timing report read the constraints before the SPEF;
   on run 16's folder without the clock edit it read hold 5.5 ps lower than a
   session that reads the SPEF first (run 18's record). The script now reads
@@ -174,6 +193,10 @@ run 16's routed database), which differs from the last release candidate
   -11.5 ps to +2.1 ps with 8 swaps.
 - The kit-update ECO routes on the kept wires too and has a timing-fix pass
   on its own routed extraction, which run 19 is the first to run.
+- Since run 19, and not yet in a signed-off run: the timing ECO's route holds
+  the kept nets as special nets (run 20), the kit-update ECO locks the cells
+  that the `[frozen]` placement keeps, and the ECO route's own report reads
+  the SPEF before the constraints.
 - The IR drop closes: bumps on 16 um pads as feeds and M8/M9 straps at half
   the pitch took the worst drop from 5.40% to 1.49% (`VDD`) and from 4.36%
   to 1.47% (`VSS`) in run 15.
