@@ -196,10 +196,11 @@ area without taps. Overflow and DRC count stay empty until a run routes.
    * - `20 <r20_clean_rebuild_held_route.rst>`_
      - ``dd478a1`` RTL, ``3e28f85`` flow to the route, ``5efe1c5`` from the
        ECO, empty ``build/``
-     - rebuild from synthesis, timing ECO routed with the kept nets held
+     - rebuild from synthesis, timing ECO routed with the kept nets held,
+       final views
      - +6.4
      - 0.0
      - +4.0 (FF)
      - 0
      - 0
-     -
+     - 14,004 (96,058 cells)

@@ -101,12 +101,25 @@ A plain incremental route at 14 threads was not run beside it, so the hold's
 own gain is not known. What the hold does give is a route in which the
 84,282 held nets keep their wires exactly.
 
+The swap stage (352 s) found no miss and made no swap. The final stage
+(432 s) gives run 18's final figures to the tenth of a picosecond::
+
+    clk_pix  SS  insertion min 269.1  mean 296.0  max 323.4  skew 54.3 ps
+    clk_pix  FF  insertion min 173.6  mean 191.9  max 221.5  skew 48.0 ps
+    clk_pix  port registers: -14.9 ps at SS, +22.7 ps at FF, +17.4 ps at TT
+    setup WNS  SS +6.4   FF +170.6   TT +126.7 ps
+    hold WNS   SS +5.0   FF +4.0     TT +7.2 ps
+    standard cells 96,058, 14,003.9 um2 without taps and fill
+
+So a rebuild from an empty folder repeats the signed-off layout's timing and
+clock, with a placement that differs from run 16's by about 1 um of HPWL.
+
 What is still open
 ------------------
 
-- The swap, final and GDS stages were running when this record was
-  written, and ``make signoff`` was set to start on this folder once they
-  end. No sign-off of this run is recorded.
+- The GDS stage was running when this record was written, and
+  ``make signoff`` was set to start on this folder once it ends. No
+  sign-off of this run is recorded.
 - The ECO route still sweeps the whole block twice, about an hour at 14
   threads for 208 nets. The sweeps are the router's own first passes over
   every region, which no setting of ``detailed_route`` in this version

@@ -61,8 +61,9 @@ A rebuild of the block from an empty `build/` (run 20,
 through synthesis, placement, the tree, global and detailed routing with
 run 16's figures again, and its timing ECO made run 18's edits. Its ECO
 route, the first with the kept nets held as special nets, routed its 208
-nets with no violation in 4,356 s at 14 threads and read setup +6.4 ps at SS
-and hold +4.0 ps at FF. Its final stages and `make signoff` were still
+nets with no violation in 4,356 s at 14 threads. Its final views give run
+18's figures: setup +6.4 ps at SS, hold +4.0 ps at FF, SS insertion at most
+323.4 ps, skew 54.3 ps, and 96,058 cells. Its `make signoff` was still
 running when this was written, so `make signoff` from an empty build folder
 has still not ended with a sign-off.
 
