@@ -49,7 +49,9 @@ x1 inverters made one site wider, and one hold buffer. `eco_kit.tcl` now
 locks every cell whose master and place are unchanged, keeps wider cells at
 their origin, and stops ahead of the route if a cell outside the `[frozen]`
 except list (now the logic cells and the tree's dummy loads) moves
-(`make check-eco-lock`); no ECO has run with it yet.
+(`make check-eco-lock`). The kit ECO on run 20's database, still routing
+when this was written, locked 81,797 cells in its legalization, displaced
+13 dummy loads and moved no other kept cell.
 The ECO is not signed off. Its own
 checks pass: SLVT 11.4%, scan shift through 12 of 12 chains, the four-state
 reset, and the clock check inside 350 ps and 80 ps with port registers at
