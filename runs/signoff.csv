@@ -9,12 +9,12 @@ dms,core_area_um2,54966
 dms,die_area_um2,57868
 dms,excepted_endpoints,1364
 dms,exceptions,16
-dms,hold_slack_ns,0.00398
+dms,hold_slack_ns,0.003981
 dms,latency_excess_cycles,-2601
 dms,max_delays_ns,10.909
 dms,period_ns,0.909
 dms,power_mw,192.393
-dms,setup_slack_ns,0.006312
+dms,setup_slack_ns,0.006369
 dms,synth_cells,86259
 dms,timed_endpoints,70930
 dms,wire_length_um,611947
