@@ -114,16 +114,70 @@ The swap stage (352 s) found no miss and made no swap. The final stage
 So a rebuild from an empty folder repeats the signed-off layout's timing and
 clock, with a placement that differs from run 16's by about 1 um of HPWL.
 
+Sign-off
+--------
+
+``make signoff`` (``scripts/run_checks.sh signoff``) ran on this folder from
+a clean checkout of commit ``2cdd283``. Its first check, ``make gds
+pictures``, found every stage current by its content stamps and rebuilt
+nothing, so the sign-off judges the layout built above from an empty
+``build/``. The first ``make signoff`` on it, started at the end of the
+rebuild's session, stopped with that session before its verdict; the one
+recorded here ran in the next session on the same machine and folder.
+
+``signoff run signoff/dms.toml -j 6 --record --out build/signoff/dms``
+(4,152 s)::
+
+    SIGNOFF PASS dms: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+    setup slack  func SS +6.4   TT +126.7   FF +170.6 ps
+    hold slack   func SS +5.0   TT +7.2     FF +4.0 ps (shift the same)
+    port registers in func at most 22.3 ps from the mean (FF, limit 45.5)
+    clock-pin slew at TT at most 47.1 ps (limit 60), 0 of 15,839 pins over
+    IR drop 1.47% (10.3 mV), power 192.4 mW on the workload at TT
+    router violations 0, DRC violations 0, 96,058 cells, 14,003.9 um2
+
+``signoff run signoff/dms.toml --release -j 5 --out build/signoff/dms_release``
+on the same folder, after ``runs/signoff.csv`` took the figures above
+(commit ``abdc845``), passed the release bars as well (5,299 s)::
+
+    SIGNOFF PASS dms: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+    record 21 of 21 items passed
+
+The own checks of ``make signoff`` passed on the same layout:
+
+- ``make flow-check``: the floorplan check (25 s);
+- ``make check-clock-final`` with the final SPEF, limits less the kit
+  update's cost: SS insertion 269.1 / 296.0 / 323.4 ps (limit 339.2), skew
+  54.3 ps at SS and 48.0 ps at FF (limit 77.7), port registers 14.9 ps at SS
+  and 22.7 ps at FF from the register mean (limit 30; the 15 ps target is
+  missed at FF by ``u_pix_in.port_beat``);
+- ``make check-vt`` on the final netlist and database: SLVT 11.1%, no SLVT
+  sequential cell among 17,877;
+- ``make check-scan``: 12 of 12 chains shift; ``make check-scan-faults``:
+  every damaged chain fails as it should;
+- ``make check-fourstate`` and ``check-fourstate-netlist`` on the final
+  netlist, ``make check-faults-own``;
+- ``make views check-views`` (1,532 s): every view read back, ``0
+  failure(s)``. The models' session, which drops ``set_driving_cell``, reads
+  the block's own hold slack at ``s_axis_tvalid`` as -7.6 ps at SS with an
+  ideal input edge; with the SDC's BUFx4 driver sign-off reads +5.0 ps.
+
+``make signoff`` was then stopped by hand, before its kit-update ECO part:
+the ECO's route had stopped on DRT-1231 and was retried at 14 threads outside
+``make`` (run 21).
+
 What is still open
 ------------------
 
-- The GDS stage was running when this record was written, and
-  ``make signoff`` was set to start on this folder once it ends. No
-  sign-off of this run is recorded.
+- ``make signoff`` did not run from an empty folder to its end in one
+  session: the block alone takes about 5 h 20 min at 14 threads to the end of
+  the ECO route, and the sign-off 70 minutes more.
 - The ECO route still sweeps the whole block twice, about an hour at 14
   threads for 208 nets. The sweeps are the router's own first passes over
   every region, which no setting of ``detailed_route`` in this version
   limits to the open nets.
-- The kit-update ECO's new legalization locks (``eco_lock.tcl``) have not
-  run on a routed database; ``make check-eco-lock`` shows them on the
-  placed one.
+- The port registers stand 22.7 ps from the register mean at FF, over the
+  15 ps target of the plan.
