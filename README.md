@@ -11,93 +11,79 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout of run 18" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 20" width="640">
 
-The picture is run 18's final database (`scripts/layout_picture.py`): the 24
+The picture is run 20's final database (`scripts/layout_picture.py`): the 24
 macros by store, logic, flops, clock cells and the clock routes.
 
-**The block is signed off.** `signoff run signoff/dms.toml -D
-flow=build/flow_h2 -j 7 --record` on run 18's final views ended `SIGNOFF PASS
-dms: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults,
-record), with `signoff/pending` empty, and `runs/signoff.csv` holds its
-figures. The own checks pass on the same layout: the clock tree with the kit
-margin, port registers inside 30 ps, scan shift through 12 of 12 chains, the
-four-state reset on the final netlist, the SLVT share, the floorplan check and
-the views' read-back.
+**The block is signed off.** `make signoff` on a clean checkout of commit
+`2cdd283` gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen,
+antenna, rebuilt, levels, faults, record) on run 20, a rebuild of the whole
+block from an empty `build/` (`runs/r20_clean_rebuild_held_route.rst`).
+`signoff run signoff/dms.toml --release` on the same layout passed the
+release bars too (`SIGNOFF PASS dms: 29 passed`, the record compared 21 of
+21 figures). `signoff/pending` is empty. The own checks of `make signoff`
+pass on the same layout: the clock tree with the kit-update margin, port
+registers inside 30 ps, scan shift through 12 of 12 chains, the four-state
+reset on the final netlist, the SLVT share, the floorplan check and the
+views' read-back.
 
-The block is run 18 (`runs/r18_timing_eco_kept_wires.rst`): run 16's routed
-database, then the timing ECO of commit `caf6f0d`. The ECO takes a delay
-buffer out ahead of the late pixel-input port registers, repairs setup with
-ten threshold-flavour swaps and two upsized cells and hold with 76 buffers,
-and routes only its 208 open nets on the kept wires of the others, with no
-router or antenna violation. Setup is +6.3 ps at SS and hold +4.0 ps at FF,
-+5.0 ps at SS and +7.2 ps at TT; the port registers stand 14.9, 17.4 and
-22.7 ps from the register mean at SS, TT and FF. The run is a copy of run
-16's flow folder taken on from the ECO stage with `make`, not `make signoff`
-from an empty build folder, which has not run end to end.
+Run 20 was built with `make FLOW_THREADS=14 gds` from an empty `build/` at
+commit `3e28f85` through the route and `5efe1c5` from the timing ECO on;
+`make signoff` at `2cdd283` found every stage current by its content stamps
+and rebuilt nothing. The build and the sign-off ran in two sessions on one
+machine: `make signoff` from an empty folder takes longer than one session
+(about 5 h 20 min at 14 threads to the end of the block's ECO route, 70
+minutes of sign-off, and the kit-update ECO), so it has not run end to end
+in one go. Run 20 repeats the figures of run 18, the block first signed off:
+setup +6.4 ps at SS, hold +4.0 ps at FF, +5.0 ps at SS and +7.2 ps at TT,
+SS insertion at most 323.4 ps, skew 54.3 ps at SS and 48.0 ps at FF, 96,058
+cells. Its timing ECO takes a delay buffer out ahead of the late pixel-input
+port registers, repairs hold with 76 buffers and setup by sizing and swaps,
+and routes only its 208 open nets with the kept nets held as special nets.
 
-The kit-update ECO ran on run 18's final database (run 19,
-`runs/r19_kit_eco.rst`): no banned cell is left (0 of 97,686 cells), its
-route of 32,937 nets on the kept wires has no violation, and sixteen
-threshold-flavour swaps after the route give setup +0.2 ps at SS and hold
-+1.2 ps at FF on the derived extraction rules, with SS insertion at most
-331.8 ps and skew 54.8 ps. Its sign-off with `signoff/dms_eco.toml` did not
-end, since the machine was stopped, but had already failed one item, listed
-in `signoff/pending`: against the `[frozen]` placement of the block's
-database, its legalization moved 14 clock-tree load cells, which the ban on
-x1 inverters made one site wider, and one hold buffer. `eco_kit.tcl` now
-locks every cell whose master and place are unchanged, keeps wider cells at
-their origin, and stops ahead of the route if a cell outside the `[frozen]`
-except list (now the logic cells and the tree's dummy loads) moves
-(`make check-eco-lock`). The kit ECO on run 20's database, still routing
-when this was written, locked 81,797 cells in its legalization, displaced
-13 dummy loads and moved no other kept cell.
-The ECO is not signed off. Its own
-checks pass: SLVT 11.4%, scan shift through 12 of 12 chains, the four-state
-reset, and the clock check inside 350 ps and 80 ps with port registers at
-16.5 ps (SS) and 27.4 ps (FF), inside 30 ps and over the 15 ps target.
-Release 1.0 is not made.
-
-A rebuild of the block from an empty `build/` (run 20,
-`runs/r20_clean_rebuild_held_route.rst`, `make FLOW_THREADS=14 gds`) came
-through synthesis, placement, the tree, global and detailed routing with
-run 16's figures again, and its timing ECO made run 18's edits. Its ECO
-route, the first with the kept nets held as special nets, routed its 208
-nets with no violation in 4,356 s at 14 threads. Its final views give run
-18's figures: setup +6.4 ps at SS, hold +4.0 ps at FF, SS insertion at most
-323.4 ps, skew 54.3 ps, and 96,058 cells. Its `make signoff` was still
-running when this was written, so `make signoff` from an empty build folder
-has still not ended with a sign-off.
+**The kit-update ECO is not signed off.** The ECO on run 20's final database
+(run 21, `runs/r21_kit_eco_run20.rst`) locked 81,797 cells in its
+legalization and moved no kept cell outside the `[frozen]` except list, and a
+`--only frozen` probe of `signoff/dms_eco.toml` on its legalized database
+passes the placement. Its route on the kept wires stopped once on a pin
+without access point (DRT-1231) after 2.5 hours and was running again when
+this was written, so the ECO has no final database, sign-off or own checks
+yet. Run 19, the same ECO on run 18's database, left no banned cell (0 of
+97,686 cells), routed clean, and read setup +0.2 ps at SS and hold +1.2 ps
+at FF on the derived extraction rules after sixteen threshold-flavour swaps,
+with SS insertion at most 331.8 ps and skew 54.8 ps. Release 1.0 is not
+made, since it needs both levels signed off.
 
 ## Targets and results
 
-The block's figures come from run 18: run 16's flow folder (commit
-`6a432a7` up to detailed routing) taken on with `make FLOW_DIR=build/flow_h2
-FLOW_THREADS=7 eco gds` at commit `caf6f0d`, and signed off with `signoff run
-signoff/dms.toml -D flow=build/flow_h2 -j 7 --record`. The kit-update ECO's
-figures come from run 19, `make eco-kit eco-gds` on run 18's final database
-at commit `8a55742`.
+The block's figures come from run 20 and its `make signoff` at commit
+`2cdd283` (`signoff run signoff/dms.toml -j 6 --record`, then the own checks).
+The kit-update ECO's figures come from run 19, `make eco-kit eco-gds` on run
+18's final database at commit `8a55742`, since run 21, the ECO on run 20's
+database, has no final database yet. Runs 18 and 20 give the same layout
+figures to the tenth of a picosecond.
 
-| Target | Limit | Block, run 18 | Kit-update ECO, run 19 | Source |
+| Target | Limit | Block, run 20 | Kit-update ECO, run 19 | Source |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench at `fe83526` |
-| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench at `fe83526` |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 97,662 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 18](runs/r18_timing_eco_kept_wires.rst), [run 19](runs/r19_kit_eco.rst) |
-| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held by `[frozen]`, not yet signed off | `check_floorplan.py` |
-| Line and branch coverage | 90% | 100% and 100% | | sign-off's coverage check, run 18 |
-| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | | sign-off's bench, coverage and mutant checks at `fe83526` |
+| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench, run 20 |
+| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench, run 20 |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 97,662 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 20](runs/r20_clean_rebuild_held_route.rst), [run 19](runs/r19_kit_eco.rst) |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held: the `[frozen]` probe of run 21 passes | `check_floorplan.py`; `signoff/dms_eco.toml` `--only frozen` |
+| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | no RTL change | sign-off's coverage check, run 20 |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | no RTL change | sign-off's mutant check, run 20 |
 | SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.4%, no SLVT flop | `check_vt.py` on the final netlists |
 | clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 331.8 ps (mean 303.9 ps) | `check_clock.sh` with the final parasitics |
 | clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 48.0 ps at FF | 54.8 ps at SS, 52.8 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.5 ps at SS, **27.4 ps at FF (target missed)** | same; TT from `reports/final.txt` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations | 0 router and 0 antenna violations | runs 16, 18 and 19 |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.3 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | setup +0.2 ps at SS; hold +1.2 ps at FF, +10.9 ps at SS, +8.6 ps at TT (the ECO's own figures, derived rules) | sign-off's slack check, run 18 (36 of 36); `eco_kit_final.tcl` and `eco_swap.tcl`, run 19 |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss (the ECO's own figures) | sign-off, run 18; run 19 |
-| Clock-pin slew at TT | 60 ps | no pin over | not judged | sign-off, run 18 |
-| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off, run 18 |
-| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off, run 18 |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database, runs 18 and 19 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | pass on the final netlist | `four_state.sh`, runs 18 and 19 |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.5 ps at SS, **27.4 ps at FF (target missed)** | same, run 20; TT from `reports/final.txt` |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | 0 router and 0 antenna violations | sign-off's routing and drc checks, run 20; run 19 |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.4 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | setup +0.2 ps at SS; hold +1.2 ps at FF, +10.9 ps at SS, +8.6 ps at TT (the ECO's own figures, derived rules) | sign-off's slack check, run 20 (36 of 36); `eco_kit_final.tcl` and `eco_swap.tcl`, run 19 |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss (the ECO's own figures) | sign-off's electrical check, run 20; run 19 |
+| Clock-pin slew at TT | 60 ps | at most 47.1 ps, no pin over | not judged | sign-off's clocks check, run 20 |
+| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | not run | sign-off's ir check, run 20 |
+| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | not run | sign-off's power check, run 20 |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database, runs 20 and 19 |
+| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | pass on the final netlist | `four_state.sh`, runs 20 and 19 |
 | Banned cells after the kit update | 0 | | 0 of 97,686 cells | `check_banned.py`, run 19 |
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
@@ -120,36 +106,37 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 Layout items still open, with their records:
 
-- The port registers stand 22.7 ps from the register mean at FF in run 18,
-  inside the 30 ps limit and over the 15 ps target. The tree stage balances
-  its leaves on an M5 estimate of the clock wires, and most routed clock
-  segments lie on M2 to M4; the ECO's clock edit took the worst leaf from
-  32.5 ps to 22.7 ps.
-- The kit-update ECO (run 19) keeps 0.2 ps of setup at SS and 1.2 ps of
-  hold at FF on its own timing; its sign-off fails the `[frozen]` placement
-  of 14 clock-tree load cells and one hold buffer that its legalization moved
-  (`signoff/pending`),
-  and its port registers stand 27.4 ps from the mean at FF, over the 15 ps
-  target.
+- The port registers stand 22.7 ps from the register mean at FF in runs 18
+  and 20, inside the 30 ps limit and over the plan's 15 ps target. The tree
+  stage balances its leaves on an M5 estimate of the clock wires, and most
+  routed clock segments lie on M2 to M4; the ECO's clock edit took the worst
+  leaf from 32.5 ps to 22.7 ps.
+- The clock tree's SS insertion is at most 323.4 ps, inside the 350 ps limit
+  and over the plan's 300 ps target.
+- The kit-update ECO is not signed off. On run 18's database (run 19) it kept
+  0.2 ps of setup at SS and 1.2 ps of hold at FF on its own timing, and its
+  port registers stood 27.4 ps from the mean at FF, over the 15 ps target.
+  On run 20's database (run 21) its route stopped once on DRT-1231 after 2.5
+  hours and was running again when this was written.
 - The detailed router sweeps the whole block in each of its first
-  iterations on an incremental route, so an ECO route took about 2.5 hours
-  for 208 nets in run 18. The ECO route now holds the kept nets as special
-  nets (`ECO_ROUTE=held`, `flow/scripts/route_kept.tcl`), which keeps their
-wires exactly, but in run 20 the first two passes still swept the whole
-block at 32 minutes each (14 threads), so the route took 73 minutes.
-  The kit-update ECO's route still runs with every net a signal net, since
-  its edits touch cells all over the block.
-- `eco_route.tcl`'s own timing report read the constraints before the SPEF;
-  on run 16's folder without the clock edit it read hold 5.5 ps lower than a
-  session that reads the SPEF first (run 18's record). The script now reads
-  the SPEF before and after the constraints, as the ECO and swap stages do;
-  no run has used the change yet.
-- `make signoff` has not run end to end from an empty build folder.
+  iterations on an incremental route. The timing ECO's route holds the kept
+  nets as special nets (`ECO_ROUTE=held`, `flow/scripts/route_kept.tcl`),
+  which keeps their wires exactly, but in run 20 its first two passes still
+  swept the whole block at 32 minutes each (14 threads), so the route of 208
+  nets took 73 minutes. The kit-update ECO's route runs with every net a
+  signal net, since its edits touch cells all over the block, and takes
+  about 2.5 hours at 8 threads.
+- `make signoff` has not run end to end from an empty build folder in one
+  session: run 20 was built in one session and signed off in the next, on
+  the same folder.
 - Global placement at 8 threads does not repeat exactly: from identical
   floorplan, scan and grid databases, run 15's placement ended at an HPWL of
   482,147.8 um and a clean-checkout build of commit `e2a618d` at
-  482,148.7 um. A rebuild from an empty folder therefore gives a layout close
-  to run 18's, not the same one, and its sign-off is still to be run.
+  482,148.7 um. Run 20, at 14 threads, ended at 482,149.1 um and gave run
+  18's final figures.
+- The timing models drop `set_driving_cell` (see `doc/integration.rst`), and
+  with an ideal input edge the block's own hold slack at `s_axis_tvalid` is
+  -7.6 ps at SS; with the SDC's BUFx4 driver sign-off reads +5.0 ps.
 
 The sign-off mutant draw of the bench leaves two survivors, and the bench has
 one window that it cannot judge. Each is listed here with the work done on it.
@@ -179,9 +166,9 @@ one window that it cannot judge. Each is listed here with the work done on it.
 ## Release notes
 
 Release 1.0 is not made, since the kit-update ECO is not signed off. The
-block's figures above are from run 18 (the timing ECO of commit `caf6f0d` on
-run 16's routed database), which differs from the last release candidate
-(run 12, `dd478a1` RTL) as follows.
+block's figures above are from run 20 and its `make signoff` at commit
+`2cdd283`, which differs from the last release candidate (run 12, `dd478a1`
+RTL) as follows.
 
 - The timing ECO routes only the nets it opens, on the kept wires of the
   others, and times on the route stage's SPEF instead of extracting in the
@@ -196,10 +183,10 @@ run 16's routed database), which differs from the last release candidate
   -11.5 ps to +2.1 ps with 8 swaps.
 - The kit-update ECO routes on the kept wires too and has a timing-fix pass
   on its own routed extraction, which run 19 is the first to run.
-- Since run 19, and not yet in a signed-off run: the timing ECO's route holds
-  the kept nets as special nets (run 20), the kit-update ECO locks the cells
-  that the `[frozen]` placement keeps, and the ECO route's own report reads
-  the SPEF before the constraints.
+- The timing ECO's route holds the kept nets as special nets, and its own
+  report reads the SPEF before the constraints (run 20, signed off).
+- The kit-update ECO locks the cells that the `[frozen]` placement keeps
+  (run 21, not signed off).
 - The IR drop closes: bumps on 16 um pads as feeds and M8/M9 straps at half
   the pitch took the worst drop from 5.40% to 1.49% (`VDD`) and from 4.36%
   to 1.47% (`VSS`) in run 15.
