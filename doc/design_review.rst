@@ -318,8 +318,9 @@ State
 -----
 
 The bench runs named above pass on the RTL, and sign-off's ``gatesim`` ran all
-12 of them on the synthesized and the final netlist of run 12 and passed. The
-figures below are from run 12 and its full sign-off run.
+12 of them on the synthesized and the final netlist of run 20 and passed
+(``make signoff`` at commit ``2cdd283``, ``SIGNOFF PASS``). The figures below
+name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -332,11 +333,12 @@ figures below are from run 12 and its full sign-off run.
      - closed: ``tests/unit/store`` writes zeros over ones, and its four-state
        run shows unknown read data after an idle cycle
    * - R3
-     - open: placed setup slack at SS was +11.7 ps (run 9); the routed
-       design after its timing ECO meets setup at SS with +6.3 ps in run 18,
-       but without the 30 ps kept for the kit update: on the derived
-       extraction rules the same database reads -11.5 ps (run 19), which the kit
-       update's ECO has to repair
+     - open against the kit-update margin: placed setup slack at SS was
+       +11.7 ps (run 9); the routed block after its timing ECO meets setup
+       at SS with +6.4 ps in run 20 (signed off), but not with the 30 ps
+       kept for the kit update: on the derived extraction rules the same
+       layout reads -11.5 ps (run 21's start), which the kit update's ECO
+       has to repair
    * - L4
      - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
        (``check_banned.py``), the stack rule's cells among them
@@ -345,11 +347,11 @@ figures below are from run 12 and its full sign-off run.
        cells and its route left setup at -15.5 ps at SS, and 16 flavour swaps
        took it to +0.2 ps on the ECO's own timing, without the 30 ps margin
    * - L3
-     - closed by run 15: SS insertion delay is at most 323.0 ps on the routed
-       tree (limit 350 ps, 339.2 ps less the kit update's cost), skew 53.4 ps
-       at SS and 58.0 ps at FF
+     - closed by run 15 and held in run 20: SS insertion delay is at most
+       323.4 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
+       update's cost), skew 54.3 ps at SS and 48.0 ps at FF
    * - R11
-     - open against the target: in run 18 the port registers stand 14.9 ps
-       from the mean at SS, 17.4 ps at TT and 22.7 ps at FF, inside the
-       30 ps limit and over the 15 ps target at FF (run 16: 32.5 ps at FF
-       before the ECO's clock edit)
+     - open against the target: in run 20 (signed off) the port registers
+       stand 14.9 ps from the mean at SS, 17.4 ps at TT and 22.7 ps at FF,
+       inside the 30 ps limit and over the 15 ps target at FF (run 16:
+       32.5 ps at FF before the ECO's clock edit)

@@ -47,9 +47,15 @@ Each Liberty model is written in a session of its own with one corner loaded,
 from the mode's SDC without a driving cell, so its clock-to-output and port
 arcs are those of that corner alone. ``make check-views`` loads the LEF as a
 macro in an empty top and reads each Liberty model against the port budgets
-below. On run 18's final database (``make views check-views
-FLOW_DIR=build/flow_h2``) it found every port inside its budget at SS, FF and
-TT (``0 failure(s)``).
+below. On run 20's final database (``make views check-views`` in its
+``make signoff``) it found every port inside its budget at SS, FF and TT
+(``0 failure(s)``).
+
+Without a driving cell the inputs switch with an ideal edge, and the
+models' session then reads the block's own hold slack at ``s_axis_tvalid``
+as -7.6 ps at SS (run 20). With the SDC's ``BUFx4_ASAP7_75t_L`` driver,
+sign-off reads +5.0 ps there. Drive ``s_axis_tvalid`` from a cell no stronger
+than that buffer, or give it hold margin at the top.
 
 The Liberty models leave out the 5% derates, and they keep only the late
 clock-to-output of each output, so they read setup and hold better than the
@@ -80,8 +86,9 @@ of ``doc/interface.rst`` counts from the mean arrival of each clock at the
 block's registers, and the budgets assume that your ``clk_pix`` tree reaches
 the neighbours' pixel registers near 340 ps at SS, as the requirements give.
 
-The arrivals below are those of run 18's final database (``reports/final.txt``
-and ``make check-clock-final``), which is the block after its timing ECO.
+The arrivals below are those of run 20's final database (``reports/final.txt``
+and ``make check-clock-final`` in its ``make signoff``), which is the block
+after its timing ECO, as signed off; run 18 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +173,9 @@ bumps assumed as follows, and this rule must hold in the chip:
 
 The pitch is that of a fine-pitch bump array, and the pad is a usual size for
 it. ``scripts/bump_sources.tcl`` turns the rule into sign-off's feed points.
-On the workload at TT the block took 193.8 mW in run 12's sign-off, of which
-the macros took 72 mW. Its worst static drop in run 15 is 1.49% on ``VDD``
-and 1.47% on ``VSS``, against the 3% that the chip's budget gives the block.
+On the workload at TT the block took 192.4 mW in run 20's sign-off. Its
+worst static drop there is 1.46% on ``VDD`` and 1.47% on ``VSS``, against the
+3% that the chip's budget gives the block.
 
 Kit-update ECO
 --------------
