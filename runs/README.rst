@@ -197,10 +197,21 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - ``dd478a1`` RTL, ``3e28f85`` flow to the route, ``5efe1c5`` from the
        ECO, empty ``build/``
      - rebuild from synthesis, timing ECO routed with the kept nets held,
-       final views
+       final views; ``make signoff`` at ``2cdd283``: SIGNOFF PASS, release
+       bars passed
      - +6.4
      - 0.0
      - +4.0 (FF)
      - 0
      - 0
      - 14,004 (96,058 cells)
+   * - `21 <r21_kit_eco_run20.rst>`_
+     - ``2cdd283``, on run 20's final database
+     - kit-update ECO: edits, repair and locked legalization (``[frozen]``
+       probe passes); route retried after DRT-1231
+     - +6.1 (before the route)
+     -
+     - +4.0 (FF, before the route)
+     -
+     -
+     -
