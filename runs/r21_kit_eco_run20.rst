@@ -78,9 +78,106 @@ nearby and then found no access point for the pin; the tool notes of
 on routed blocks. The make rule's retry unrouted the five nets of the named
 flop (``route_access.tcl``) and started again at 8 threads.
 
-That retry was stopped by hand after 8 minutes and started again at 14
+That retry was stopped by hand after about 13 minutes and started again at 14
 threads, outside ``make`` (``/usr/bin/time openroad -threads 14`` with the
 make rule's environment and ``ROUTE_RETRY_LOG``), so that the route ends
 sooner; ``make signoff`` was stopped with it, after the block's part. ``make
 eco-kit eco-gds ECO_THREADS=14`` then takes the ECO on from the routed
 database.
+
+Route, second try (``reports/kit_route.txt``, 5,260 s at 14 threads)
+--------------------------------------------------------------------
+
+::
+
+    route_access: 5 nets named in build/eco/logs/eco_kit_route.first.log, 5 unrouted
+    eco_kit_route: 32956 nets to route
+    iteration 0: 14,780 violations; 1: 436; 2: 209; 3: 8; 4: 0
+    [INFO DRT-0267] cpu time = 17:07:54, elapsed time = 01:19:18, memory = 18559.27 (MB), peak = 20329.74 (MB)
+    nets left unrouted 0, router violations 0, antenna violations 0
+    total wire length 613,083 um (run 20's block: 611,947 um)
+
+At 14 threads the whole route took 88 minutes, against 153 minutes for the
+first try at 8 threads up to its stop in iteration 2.
+
+Timing fix (``reports/fix_repair.txt``, 298 s; fix route 122 s, no net)
+-----------------------------------------------------------------------
+
+``eco_swap.tcl`` on the routed ECO's own extraction with the derived rules
+made the same kind of swaps as in run 19, sixteen of them::
+
+    check                    before    after
+    SS setup WNS (ps)         -15.6      0.4
+    SS hold WNS (ps)           10.8     10.8
+    FF setup WNS (ps)         174.5    174.5
+    FF hold WNS (ps)           -0.1      1.2
+    TT setup WNS (ps)         121.2    121.2
+    TT hold WNS (ps)            8.6      8.6
+    swaps: 7 NOR2 and 2 NAND2 cells R to L, 6 buffers L to SL for setup;
+    the input buffer input8375 SL to L for hold
+
+So the route on the kept wires costs 21.7 ps of setup at SS against the
+repair's wire-load estimates (+6.1 to -15.6 ps), as in run 19 (+5.2 to
+-15.5 ps). The swaps change no wire, so the fix route had no net to route.
+
+
+Before and after
+----------------
+
+``reports/eco_kit.txt`` (``eco_kit_final.tcl``, 416 s, the derived extraction
+rules, ``flow/dms.sdc``), and ``check_banned.py`` on the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (run 20's final database)
+     - Final
+   * - Banned cells: weak drivers, three-deep AND-OR, series stacks, SLVT flops
+     - 12,674, 1,573, 0, 0
+     - 0, 0, 0, 0 (0 of 97,686 cells in the netlist)
+   * - Cells, area
+     - 96,058, 14,003.9 um2
+     - 97,662, 14,291.2 um2
+   * - clk_pix insertion at SS, min / mean / max
+     - 276.0 / 303.3 / 330.9 ps
+     - 277.1 / 303.9 / 331.8 ps
+   * - clk_pix skew at SS and FF
+     - 54.9 and 52.1 ps
+     - 54.7 and 52.8 ps
+   * - clk_cfg skew at SS and FF
+     - 34.5 and 27.3 ps
+     - 34.3 and 27.3 ps
+   * - Clock-pin slew, largest at TT and SS (macro clock pins included)
+     - 127.5 and 131.8 ps (8 and 43 pins over 60 ps)
+     - 127.6 and 131.9 ps (8 and 43)
+   * - Setup WNS at SS and FF
+     - -11.5 ps (13 endpoints), +158.6 ps
+     - +0.4 ps, +174.5 ps
+   * - Hold WNS at SS and FF
+     - +8.0 ps, +4.0 ps
+     - +10.8 ps, +1.2 ps
+   * - Slew and capacitance misses
+     - 0 and 0
+     - 0 and 0
+
+The final figures equal run 19's within 0.2 ps, since run 20's layout equals
+run 18's and the ECO's edits are the same. The GDS stage streamed the
+final database with its 24 macros.
+
+Own checks on the final database
+--------------------------------
+
+Run beside the ECO's sign-off, with the ECO's final SPEF:
+
+- ``make eco-kit-clock`` (``scripts/check_clock.sh``, 196 s): PASS. SS
+  insertion at most 331.8 ps (limit 350), skew 54.7 ps at SS and 52.8 ps at
+  FF (limit 80), port registers 16.6 ps from the mean at SS and 27.5 ps at FF
+  (limit 30; the 15 ps target is missed at both).
+- ``make check-vt`` on the final netlist and database: PASS, SLVT 11.4% of
+  97,662 cells, no SLVT sequential cell among 17,877.
+- ``make check-scan SCAN_DB=build/eco/6_final.odb SCAN_DIR=build/scan_eco``:
+  PASS, 12 of 12 chains shift.
+- ``make check-fourstate-netlist CHECK_NETLIST=build/eco/6_final.v``:
+  PASS, 3 sequences, 0 failed (306 s).
+- ``check_banned.py`` (in ``make eco-kit``): PASS, 0 of 97,686 cells banned.
