@@ -184,3 +184,9 @@ The ECO's views keep the block's outline, pins, pin order and macro
 placement, so they drop into the same place. Its netlist differs: no banned
 cell remains, and its timing models come from extraction with the raised
 wire capacitance. Read its Liberty models in place of the block's.
+
+``make eco-views`` on run 21's final database read every view back with
+``0 failure(s)``. With an ideal input edge, the models' session reads the
+ECO's own hold slack as -1.0 ps at ``s_axis_tvalid`` (SS) and -1.6 ps at
+``m_axis_tready`` (FF). Sign-off, with the SDC's ``BUFx4_ASAP7_75t_L``
+driver, passes them. The same advice on the driver holds as for the block.

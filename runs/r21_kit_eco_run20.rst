@@ -181,3 +181,40 @@ Run beside the ECO's sign-off, with the ECO's final SPEF:
 - ``make check-fourstate-netlist CHECK_NETLIST=build/eco/6_final.v``:
   PASS, 3 sequences, 0 failed (306 s).
 - ``check_banned.py`` (in ``make eco-kit``): PASS, 0 of 97,686 cells banned.
+- ``make eco-views`` (1,436 s): every view built and read back, ``0
+  failure(s)``. With an ideal input edge, the models' session reads the
+  ECO's own hold slack as -1.0 ps at ``s_axis_tvalid`` (SS) and -1.6 ps at
+  ``m_axis_tready`` (FF).
+
+Sign-off
+--------
+
+``signoff run signoff/dms_eco.toml -D eco=build/eco -j 11 --record --out
+build/signoff/dms_eco`` (2,835 s, beside the own checks)::
+
+    SIGNOFF PASS dms_eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+
+    frozen       ports, pins, pin order, outline, placement: 0 changes;
+                 0 frozen.except names that match no change
+    setup slack  func SS +0.4 ps
+    hold slack   func SS +10.8   TT +8.6   FF +1.5 ps
+    clock-pin slew at TT at most 50.1 ps (limit 60), 0 of 15,839 pins over
+    port registers in func at most 27.1 ps from the mean (FF, limit 45.5)
+    IR drop 1.51% on VDD, 1.47% on VSS; power 193.7 mW on the workload at TT
+    router violations 0, DRC violations 0, 97,662 cells, 14,291.2 um2
+
+Commit ``294d243`` records these figures in ``runs/signoff.csv``. The setup
+margin at SS is 0.4 ps: the kit update costs this block its whole margin,
+and the ECO closes it with flavour swaps and no margin to spare.
+
+What is still open
+------------------
+
+- The ECO's sign-off ran outside ``make signoff``: its route was retried at
+  14 threads by hand, and the rest of ``make eco-kit eco-gds`` and the
+  sign-off followed as separate commands with the same arguments.
+- The port registers stand 27.5 ps from the mean at FF in the own check,
+  inside the 30 ps limit and over the 15 ps target.
+- The route on the kept wires can stop on DRT-1231 at a kept net, late in a
+  long route; the retry costs a whole route again.
