@@ -207,11 +207,11 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 14,004 (96,058 cells)
    * - `21 <r21_kit_eco_run20.rst>`_
      - ``2cdd283``, on run 20's final database
-     - kit-update ECO: edits, repair and locked legalization (``[frozen]``
-       probe passes); route retried after DRT-1231
-     - +6.1 (before the route)
+     - kit-update ECO with locked legalization, route retried after
+       DRT-1231, 16 flavour swaps; ``signoff/dms_eco.toml``: SIGNOFF PASS
+     - +0.4
+     - 0.0
+     - +1.5 (FF)
      -
-     - +4.0 (FF, before the route)
-     -
-     -
-     -
+     - 0
+     - 14,291 (97,662 cells)
