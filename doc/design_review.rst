@@ -338,14 +338,16 @@ name their runs.
        at SS with +6.4 ps in run 20 (signed off), but not with the 30 ps
        kept for the kit update: on the derived extraction rules the same
        layout reads -11.5 ps (run 21's start), which the kit update's ECO
-       has to repair
+       repaired to +0.4 ps with no margin left (run 21, signed off)
    * - L4
      - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
        (``check_banned.py``), the stack rule's cells among them
    * - R10
-     - open until the ECO's sign-off: in run 19 the remap of 1,573 AND-OR
-       cells and its route left setup at -15.5 ps at SS, and 16 flavour swaps
-       took it to +0.2 ps on the ECO's own timing, without the 30 ps margin
+     - closed by run 21: the kit-update ECO on run 20's database passes
+       ``signoff/dms_eco.toml`` with 0 changes of the frozen ports, pins,
+       outline and placement, 0 banned cells, and setup +0.4 ps at SS and
+       hold +1.5 ps at FF on the derived extraction rules, after 16 flavour
+       swaps mended the -15.6 ps that its route left
    * - L3
      - closed by run 15 and held in run 20: SS insertion delay is at most
        323.4 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
