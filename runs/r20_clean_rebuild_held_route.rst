@@ -122,8 +122,8 @@ a clean checkout of commit ``2cdd283``. Its first check, ``make gds
 pictures``, found every stage current by its content stamps and rebuilt
 nothing, so the sign-off judges the layout built above from an empty
 ``build/``. The first ``make signoff`` on it, started at the end of the
-rebuild's session, stopped with that session before its verdict; the one
-recorded here ran in the next session on the same machine and folder.
+rebuild, was stopped before its verdict; the one recorded here ran later
+on the same machine and folder.
 
 ``signoff run signoff/dms.toml -j 6 --record --out build/signoff/dms``
 (4,152 s)::
@@ -172,8 +172,8 @@ the ECO's route had stopped on DRT-1231 and was retried at 14 threads outside
 What is still open
 ------------------
 
-- ``make signoff`` did not run from an empty folder to its end in one
-  session: the block alone takes about 5 h 20 min at 14 threads to the end of
+- ``make signoff`` did not run from an empty folder to its end without a
+  break: the block alone takes about 5 h 20 min at 14 threads to the end of
   the ECO route, and the sign-off 70 minutes more.
 - The ECO route still sweeps the whole block twice, about an hour at 14
   threads for 208 nets. The sweeps are the router's own first passes over

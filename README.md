@@ -31,11 +31,11 @@ views' read-back.
 Run 20 was built with `make FLOW_THREADS=14 gds` from an empty `build/` at
 commit `3e28f85` through the route and `5efe1c5` from the timing ECO on;
 `make signoff` at `2cdd283` found every stage current by its content stamps
-and rebuilt nothing. The build and the sign-off ran in two sessions on one
-machine: `make signoff` from an empty folder takes longer than one session
-(about 5 h 20 min at 14 threads to the end of the block's ECO route, 70
-minutes of sign-off, and the kit-update ECO), so it has not run end to end
-in one go. Run 20 repeats the figures of run 18, the block first signed off:
+and rebuilt nothing. The build and the sign-off ran on one machine with a
+break between them: `make signoff` from an empty folder takes more than
+eight hours (about 5 h 20 min at 14 threads to the end of the block's ECO
+route, 70 minutes of sign-off, and the kit-update ECO), and it has not run
+end to end without a break. Run 20 repeats the figures of run 18, the block first signed off:
 setup +6.4 ps at SS, hold +4.0 ps at FF, +5.0 ps at SS and +7.2 ps at TT,
 SS insertion at most 323.4 ps, skew 54.3 ps at SS and 48.0 ps at FF, 96,058
 cells. Its timing ECO takes a delay buffer out ahead of the late pixel-input
@@ -127,10 +127,10 @@ Layout items still open, with their records:
   nets took 73 minutes. The kit-update ECO's route runs with every net a
   signal net, since its edits touch cells all over the block, and takes
   about 2.5 hours at 8 threads.
-- `make signoff` has not run end to end from an empty build folder in one
-  session: run 20 was built in one session and signed off in the next, on
-  the same folder, and the kit-update ECO's part of it was stopped and run
-  as separate commands after its route's retry.
+- `make signoff` has not run end to end from an empty build folder without
+  a break: run 20 was built first and signed off later, on the same folder,
+  and the kit-update ECO's part of it was stopped and run as separate
+  commands after its route's retry.
 - Global placement at 8 threads does not repeat exactly: from identical
   floorplan, scan and grid databases, run 15's placement ended at an HPWL of
   482,147.8 um and a clean-checkout build of commit `e2a618d` at
