@@ -55,7 +55,8 @@ with no failure. The ECO ran outside `make signoff`: its route stopped once
 on a pin without access point (DRT-1231) after 2.5 hours, and the retry and
 the stages after it were run as separate commands with the same arguments.
 Release 1.0 is not made: `signoff run --release` passed on the block, and the
-ECO's release run had not ended when this was written.
+ECO's release run was stopped after 43 minutes, when every check but
+routing, goals and record had passed.
 
 ## Targets and results
 
@@ -168,8 +169,8 @@ one window that it cannot judge. Each is listed here with the work done on it.
 ## Release notes
 
 Release 1.0 is not made. Both levels are signed off, and the block passes
-`signoff run --release`; the ECO's release run had not ended when this was
-written. The figures above are from run 20 and its `make signoff` at commit
+`signoff run --release`; the ECO's release run was stopped before its
+verdict, with every check but routing, goals and record passed. The figures above are from run 20 and its `make signoff` at commit
 `2cdd283` for the block, and from run 21 for the kit-update ECO. They differ
 from the last release candidate (run 12, `dd478a1` RTL) as follows.
 
