@@ -208,6 +208,25 @@ Commit ``294d243`` records these figures in ``runs/signoff.csv``. The setup
 margin at SS is 0.4 ps: the kit update costs this block its whole margin,
 and the ECO closes it with flavour swaps and no margin to spare.
 
+Release run
+-----------
+
+``signoff run signoff/dms_eco.toml -D eco=build/eco --release -j 14 --out
+build/signoff/dms_eco_release``, on the same ``build/eco`` at commit
+``7a52070`` (2,702 s, alone on the machine)::
+
+    SIGNOFF PASS dms_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+    frozen 6 of 6, slack 36 of 36, routing 6 of 6, drc 3 of 3
+    goals  4 of 4
+    record 21 of 21 (compared with the dms_eco rows of runs/signoff.csv)
+    setup_slack_ns=0.000423 hold_slack_ns=0.001473 power_mw=193.73
+    cell_area_um2=14291 wire_length_um=6.1308e+05
+
+An earlier release run on the same folder was stopped after 43 minutes,
+before routing, goals and record had ended; it has no verdict.
+
 What is still open
 ------------------
 
