@@ -197,8 +197,8 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - ``dd478a1`` RTL, ``3e28f85`` flow to the route, ``5efe1c5`` from the
        ECO, empty ``build/``
      - rebuild from synthesis, timing ECO routed with the kept nets held,
-       final views; ``make signoff`` at ``2cdd283``: SIGNOFF PASS, release
-       bars passed
+       final views; ``make signoff`` at ``2cdd283`` and at ``7a52070``:
+       SIGNOFF PASS; ``--release``: SIGNOFF PASS
      - +6.4
      - 0.0
      - +4.0 (FF)
@@ -208,7 +208,8 @@ area without taps. Overflow and DRC count stay empty until a run routes.
    * - `21 <r21_kit_eco_run20.rst>`_
      - ``2cdd283``, on run 20's final database
      - kit-update ECO with locked legalization, route retried after
-       DRT-1231, 16 flavour swaps; ``signoff/dms_eco.toml``: SIGNOFF PASS
+       DRT-1231, 16 flavour swaps; ``signoff/dms_eco.toml``: SIGNOFF PASS,
+       and in ``make signoff`` at ``7a52070``; ``--release``: SIGNOFF PASS
      - +0.4
      - 0.0
      - +1.5 (FF)

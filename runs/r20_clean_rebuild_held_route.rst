@@ -169,6 +169,30 @@ The own checks of ``make signoff`` passed on the same layout:
 the ECO's route had stopped on DRT-1231 and was retried at 14 threads outside
 ``make`` (run 21).
 
+Second ``make signoff`` and the release runs
+--------------------------------------------
+
+``make signoff`` on a clean checkout of ``7a52070`` (10,136 s, ``18 passed, 0
+failed``) found every stage of run 20 and of run 21 current and rebuilt
+nothing. It ran both sign-offs and every own check of both levels:
+
+- ``signoff run signoff/dms.toml -j 6 --record`` (4,178 s): ``SIGNOFF PASS
+  dms: 28 passed``, with the same figures as above (it wrote the same rows
+  to ``runs/signoff.csv``);
+- ``signoff run signoff/dms_eco.toml -D eco=build/eco -j 8`` (3,594 s):
+  ``SIGNOFF PASS dms_eco: 30 passed``, its record comparing 21 of 21
+  figures with run 21's first sign-off;
+- the block's own checks with the same figures as above (``check-clock-final``
+  323.4 ps, 54.3 and 48.0 ps, port registers 14.9 ps at SS and 22.7 ps at
+  FF; SLVT 11.1%; scan 12 of 12; four-state on RTL and netlist; views read
+  back with ``0 failure(s)``), and the ECO's (run 21's record).
+
+On the same folder at ``4eadc73``, which adds only a run record, ``signoff
+run signoff/dms.toml --release -j 6
+--out build/signoff/dms_release`` (4,515 s) gave ``SIGNOFF PASS dms: 29
+passed``, the record comparing 21 of 21 figures, and the ECO's release run
+gave ``SIGNOFF PASS dms_eco: 30 passed`` (run 21's record).
+
 What is still open
 ------------------
 

@@ -227,12 +227,21 @@ build/signoff/dms_eco_release``, on the same ``build/eco`` at commit
 An earlier release run on the same folder was stopped after 43 minutes,
 before routing, goals and record had ended; it has no verdict.
 
+``make signoff`` at ``7a52070`` then found run 21's stages current and ran
+its sign-off and own checks again (``signoff run signoff/dms_eco.toml -D
+eco=build/eco -j 8``, 3,594 s): ``SIGNOFF PASS dms_eco: 30 passed``, the
+record comparing 21 of 21 figures with the sign-off above. Its own checks
+gave the figures above: ``eco-kit-clock`` 331.8 ps, 54.7 and 52.8 ps, port
+registers 16.6 ps at SS and 27.5 ps at FF; SLVT 11.4%; scan 12 of 12;
+four-state 3 sequences, 0 failed; ``eco-views`` ``0 failure(s)``; 0 banned
+cells.
+
 What is still open
 ------------------
 
-- The ECO's sign-off ran outside ``make signoff``: its route was retried at
-  14 threads by hand, and the rest of ``make eco-kit eco-gds`` and the
-  sign-off followed as separate commands with the same arguments.
+- The ECO's route was retried at 14 threads by hand, and the rest of ``make
+  eco-kit eco-gds`` followed as a separate command; the sign-off inside
+  ``make signoff`` at ``7a52070`` found those stages current.
 - The port registers stand 27.5 ps from the mean at FF in the own check,
   inside the 30 ps limit and over the 15 ps target.
 - The route on the kept wires can stop on DRT-1231 at a kept net, late in a

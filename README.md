@@ -16,55 +16,55 @@ a late kit update is taken by an ECO on its final database.
 The picture is run 20's final database (`scripts/layout_picture.py`): the 24
 macros by store, logic, flops, clock cells and the clock routes.
 
-**The block is signed off.** `make signoff` on a clean checkout of commit
-`2cdd283` gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen,
-antenna, rebuilt, levels, faults, record) on run 20, a rebuild of the whole
-block from an empty `build/` (`runs/r20_clean_rebuild_held_route.rst`).
-`signoff run signoff/dms.toml --release` on the same layout passed the
-release bars too (`SIGNOFF PASS dms: 29 passed`, the record compared 21 of
-21 figures). `signoff/pending` is empty. The own checks of `make signoff`
-pass on the same layout: the clock tree with the kit-update margin, port
-registers inside 30 ps, scan shift through 12 of 12 chains, the four-state
-reset on the final netlist, the SLVT share, the floorplan check and the
-views' read-back.
+**Both levels are signed off, and release 1.0 is made.** One `make signoff`
+on a clean checkout of commit `7a52070` ran the block and its kit-update ECO
+and gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen, antenna,
+rebuilt, levels, faults, record: this run writes the record) and `SIGNOFF
+PASS dms_eco: 30 passed` (not applicable: antenna, rebuilt, levels, faults;
+its record compared 21 of 21 figures with run 21's first sign-off). Every
+own check of that run passed on both final layouts: the clock tree (inside the limits
+less the kit update's cost for the block, inside 350 ps and 80 ps for the
+ECO), port registers inside 30 ps, the SLVT share, scan shift through 12 of
+12 chains, the four-state reset, the floorplan check, the banned-cell count
+and the views' read-back. On the same layouts, `signoff run --release`
+passed on both configurations (the ECO's at `7a52070`, the block's at
+`4eadc73`, which adds only a run record): `SIGNOFF PASS dms: 29 passed` and
+`SIGNOFF PASS dms_eco: 30 passed`, each record comparing 21 of 21 figures.
+`signoff/pending` is empty.
 
-Run 20 was built with `make FLOW_THREADS=14 gds` from an empty `build/` at
-commit `3e28f85` through the route and `5efe1c5` from the timing ECO on;
-`make signoff` at `2cdd283` found every stage current by its content stamps
-and rebuilt nothing. The build and the sign-off ran on one machine with a
-break between them: `make signoff` from an empty folder takes more than
-eight hours (about 5 h 20 min at 14 threads to the end of the block's ECO
-route, 70 minutes of sign-off, and the kit-update ECO), and it has not run
-end to end without a break. Run 20 repeats the figures of run 18, the block first signed off:
-setup +6.4 ps at SS, hold +4.0 ps at FF, +5.0 ps at SS and +7.2 ps at TT,
-SS insertion at most 323.4 ps, skew 54.3 ps at SS and 48.0 ps at FF, 96,058
+That `make signoff` found every stage of both levels current by its content
+stamps and rebuilt nothing. Its layouts are run 20, the block
+(`runs/r20_clean_rebuild_held_route.rst`), and run 21, the kit-update ECO on
+run 20's final database (`runs/r21_kit_eco_run20.rst`). Run 20 was built
+with `make FLOW_THREADS=14 gds` from an empty `build/` at commit `3e28f85`
+through the route and `5efe1c5` from the timing ECO on. Run 21 was built
+with `make eco-kit eco-gds` at `2cdd283`; its route stopped once on a pin
+without access point (DRT-1231) after 2.5 hours at 8 threads, and the make
+rule's retry was run by hand at 14 threads. `make signoff` from an empty
+folder takes more than eight hours (about 5 h 20 min for the block at 14
+threads, 2 h for the ECO, and the sign-offs), and it has not run from an
+empty folder to its end without a break.
+
+Run 20 repeats the figures of run 18, the block first signed off: setup
++6.4 ps at SS, hold +4.0 ps at FF, +5.0 ps at SS and +7.2 ps at TT, SS
+insertion at most 323.4 ps, skew 54.3 ps at SS and 48.0 ps at FF, 96,058
 cells. Its timing ECO takes a delay buffer out ahead of the late pixel-input
 port registers, repairs hold with 76 buffers and setup by sizing and swaps,
 and routes only its 208 open nets with the kept nets held as special nets.
 
-**The kit-update ECO is signed off.** On run 20's final database (run 21,
-`runs/r21_kit_eco_run20.rst`), `signoff run signoff/dms_eco.toml -j 11
---record` gave `SIGNOFF PASS dms_eco: 29 passed` (not applicable: antenna,
-rebuilt, levels, faults, record). `[frozen]` found 0 changes of ports, pins,
-pin order, outline and placement. No banned cell is left (0 of 97,686
-cells). On the derived extraction rules, setup is +0.4 ps at SS and hold
-+1.5 ps at FF. The own checks pass on its final database: the clock tree
-inside 350 ps and 80 ps, port registers inside 30 ps, the SLVT share, scan
-shift through 12 of 12 chains and the four-state reset. Its views read back
-with no failure. The ECO ran outside `make signoff`: its route stopped once
-on a pin without access point (DRT-1231) after 2.5 hours, and the retry and
-the stages after it were run as separate commands with the same arguments.
-Release 1.0 is not made: `signoff run --release` passed on the block, and the
-ECO's release run was stopped after 43 minutes, when every check but
-routing, goals and record had passed.
+Run 21 leaves no banned cell (0 of 97,686 cells), and `[frozen]` finds 0
+changes of ports, pins, pin order, outline and placement. On the derived
+extraction rules, setup is +0.4 ps at SS and hold +1.5 ps at FF; the kit
+update used the whole setup margin that the plan kept for it.
 
 ## Targets and results
 
-The block's figures come from run 20 and its `make signoff` at commit
-`2cdd283` (`signoff run signoff/dms.toml -j 6 --record`, then the own checks).
-The kit-update ECO's figures come from run 21, `make eco-kit eco-gds` on run
-20's final database at commit `2cdd283` (the route's retry by hand at 14
-threads), signed off with `signoff run signoff/dms_eco.toml -j 11 --record`.
+The figures come from `make signoff` at commit `7a52070` on run 20 (the
+block: `signoff run signoff/dms.toml -j 6 --record`, then the own checks)
+and run 21 (the kit-update ECO: `signoff run signoff/dms_eco.toml -j 8`,
+then its own checks). Sign-off's figures equal those of each run's first
+sign-off at `2cdd283`: the block's run wrote the same rows to
+`runs/signoff.csv`, and the ECO's compared equal with its rows.
 
 | Target | Limit | Block, run 20 | Kit-update ECO, run 21 | Source |
 |---|---|---|---|---|
@@ -129,9 +129,15 @@ Layout items still open, with their records:
   signal net, since its edits touch cells all over the block, and takes
   about 2.5 hours at 8 threads.
 - `make signoff` has not run end to end from an empty build folder without
-  a break: run 20 was built first and signed off later, on the same folder,
-  and the kit-update ECO's part of it was stopped and run as separate
-  commands after its route's retry.
+  a break: it takes more than eight hours. Run 20 was built by make from an
+  empty folder, run 21 by make with its route's retry run by hand, and the
+  `make signoff` at `7a52070` that signed both off found them current.
+  Since that run, `make signoff` builds the block and the ECO at 14
+  threads, the counts of runs 20 and 21, and builds the ECO before the
+  sign-offs instead of beside the block's. This order has not run end to
+  end. The ECO's stages up to its route gave the same database at 14
+  threads as at 8 (`6_kit_repaired.odb`, equal SHA-256); its route at 14
+  threads from that database, without the retry, has not run.
 - Global placement at 8 threads does not repeat exactly: from identical
   floorplan, scan and grid databases, run 15's placement ended at an HPWL of
   482,147.8 um and a clean-checkout build of commit `e2a618d` at
@@ -168,10 +174,11 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
-Release 1.0 is not made. Both levels are signed off, and the block passes
-`signoff run --release`; the ECO's release run was stopped before its
-verdict, with every check but routing, goals and record passed. The figures above are from run 20 and its `make signoff` at commit
-`2cdd283` for the block, and from run 21 for the kit-update ECO. They differ
+Release 1.0 is made at commit `7a52070`, whose `make signoff` signed off
+both levels on runs 20 and 21; `signoff run --release` passed on both
+configurations on the same layouts (`SIGNOFF PASS dms: 29 passed`,
+`SIGNOFF PASS dms_eco: 30 passed`). The figures above are from that run:
+run 20 for the block, run 21 for the kit-update ECO. They differ
 from the last release candidate (run 12, `dd478a1` RTL) as follows.
 
 - The timing ECO routes only the nets it opens, on the kept wires of the
@@ -238,7 +245,7 @@ Python 3.
 | `make views` | the block's hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode, pin table); `make check-views` reads them back as a top would |
 | `make kit` | the updated kit derived from the installed one into `build/kit/` (layer RC, extraction rules, banned cells) |
 | `make eco-kit` | the kit-update ECO on the block's final database into `build/eco/`, then the banned-cell count on its netlist; `make eco-kit-signoff` and `make eco-views` follow it |
-| `make signoff` | the whole rebuild to the GDS, `signoff run signoff/dms.toml` in full, the own checks and the views, with the kit-update ECO built beside them and then signed off with `signoff/dms_eco.toml` (`scripts/run_checks.sh signoff`); it runs outside CI and takes more than six hours at this size |
+| `make signoff` | the whole rebuild to the GDS at 14 threads, the kit-update ECO on its final database at 14 threads, then `signoff run signoff/dms.toml` in full with `signoff/dms_eco.toml` beside it, the own checks and the views of both (`scripts/run_checks.sh signoff`); it runs outside CI and takes more than eight hours from an empty `build/` |
 
 Build outputs go to `build/`, which is never committed. A stage reruns only when
 the content of its inputs changes.
