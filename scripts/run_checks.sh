@@ -87,13 +87,15 @@ collect() {
   fi
 }
 
-# the whole block rebuilt to the GDS, sign-off in full and the own checks on
-# the final layout, then the kit update ECO on its final database
-# The ECO's build reads only the block's final database, so it runs at 8
-# threads beside the block's sign-off at 6.
+# the whole block rebuilt to the GDS, then the kit-update ECO on its final
+# database, then sign-off in full and the own checks of both
+# The thread counts are those of runs 20 and 21 (the block's build and the
+# ECO's route at 14), since a stage's result can follow its thread count. The
+# ECO's sign-off runs at 8 threads beside the block's at 6.
 signoff_checks() {
-  check flow_gds make gds pictures
-  background eco_kit make eco-kit eco-gds ECO_THREADS=8
+  check flow_gds make gds pictures FLOW_THREADS=14
+  check eco_kit make eco-kit eco-gds ECO_THREADS=14
+  background eco_signoff make eco-kit-signoff ECO_THREADS=8
   check signoff signoff run signoff/dms.toml -j 6 --record --out build/signoff/dms
   check flow_floorplan make flow-check
   check clock_final make check-clock-final
@@ -106,8 +108,7 @@ signoff_checks() {
   check views make views check-views
 
   # sign-off and own checks of the ECO
-  collect eco_kit
-  check eco_signoff make eco-kit-signoff ECO_THREADS=8
+  collect eco_signoff
   check eco_clock make eco-kit-clock
   check eco_vt make check-vt CHECK_NETLIST=build/eco/6_final.v CHECK_PLACED=build/eco/6_final.odb
   check eco_scan make check-scan SCAN_DB=build/eco/6_final.odb SCAN_DIR=build/scan_eco
