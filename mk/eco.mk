@@ -120,7 +120,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/kit_gds.sha
 # clock tree at SS and FF on the ECO's parasitics
 eco-kit-clock: $(ECO_DIR)/6_final.odb
 	bash scripts/check_clock.sh --db $(ECO_DIR)/6_final.odb --spef-ss $(ECO_DIR)/6_final.slow.spef \
-	  --spef-ff $(ECO_DIR)/6_final.fast.spef --out $(ECO_DIR)/checks/clock
+	  --spef-ff $(ECO_DIR)/6_final.fast.spef --spef-tt $(ECO_DIR)/6_final.typical.spef --out $(ECO_DIR)/checks/clock
 
 # replacement of every banned cell, checked on the Liberty functions
 eco-kit-plans: $(ECO_KIT)

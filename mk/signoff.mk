@@ -10,5 +10,5 @@ signoff:
 # +2.3 ps at FF), so that the ECO can take the raised wire capacitance.
 check-clock-final:
 	bash scripts/check_clock.sh --db $(FLOW_DIR)/6_final.odb --spef-ss $(FLOW_DIR)/6_final.spef \
-	  --spef-ff $(FLOW_DIR)/6_final.spef --insertion-limit-ps 339.2 --skew-limit-ps 77.7 \
+	  --spef-ff $(FLOW_DIR)/6_final.spef --spef-tt $(FLOW_DIR)/6_final.spef --insertion-limit-ps 339.2 --skew-limit-ps 77.7 \
 	  --out $(CHECKS_DIR)/clock_final

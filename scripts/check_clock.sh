@@ -5,12 +5,13 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<'EOF'
-usage: scripts/check_clock.sh --db FILE [--corner ss|ff]... [--spef-ss FILE] [--spef-ff FILE]
-                              [--insertion-limit-ps N] [--skew-limit-ps N] [--port-limit-ps N]
-                              [--mean-floor-ps N] [--out DIR]
+usage: scripts/check_clock.sh --db FILE [--corner ss|ff|tt]... [--spef-ss FILE] [--spef-ff FILE]
+                              [--spef-tt FILE] [--insertion-limit-ps N] [--skew-limit-ps N]
+                              [--port-limit-ps N] [--mean-floor-ps N] [--slew-limit-ps N]
+                              [--plant-slow-macro INSTANCE] [--out DIR]
 
-Runs scripts/check_clock.tcl in one OpenROAD session for each corner (SS and
-FF by default) and exits 1 if any corner fails or cannot run.
+Runs scripts/check_clock.tcl in one OpenROAD session for each corner (SS, FF
+and TT by default) and exits 1 if any corner fails or cannot run.
 EOF
 }
 
@@ -18,6 +19,7 @@ database=""
 corners=()
 spef_ss=""
 spef_ff=""
+spef_tt=""
 out=build/checks/clock
 limits=()
 while [ $# -gt 0 ]; do
@@ -26,6 +28,9 @@ while [ $# -gt 0 ]; do
     --corner) corners+=("$2"); shift 2 ;;
     --spef-ss) spef_ss="$2"; shift 2 ;;
     --spef-ff) spef_ff="$2"; shift 2 ;;
+    --spef-tt) spef_tt="$2"; shift 2 ;;
+    --slew-limit-ps) limits+=("CLOCK_SLEW_LIMIT_PS=$2"); shift 2 ;;
+    --plant-slow-macro) limits+=("CLOCK_PLANT_SLOW_MACRO=$2"); shift 2 ;;
     --insertion-limit-ps) limits+=("CLOCK_INSERTION_LIMIT_PS=$2"); shift 2 ;;
     --skew-limit-ps) limits+=("CLOCK_SKEW_LIMIT_PS=$2"); shift 2 ;;
     --port-limit-ps) limits+=("CLOCK_PORT_LIMIT_PS=$2"); shift 2 ;;
@@ -35,7 +40,7 @@ while [ $# -gt 0 ]; do
     *) echo "check_clock: unknown argument $1"; usage; exit 1 ;;
   esac
 done
-[ ${#corners[@]} -gt 0 ] || corners=(ss ff)
+[ ${#corners[@]} -gt 0 ] || corners=(ss ff tt)
 [ -n "$database" ] || { echo "check_clock: FAIL no database given"; usage; exit 1; }
 [ -f "$database" ] || { echo "check_clock: FAIL cannot read $database"; exit 1; }
 command -v openroad >/dev/null || { echo "check_clock: FAIL openroad not found"; exit 1; }
@@ -44,7 +49,12 @@ mkdir -p "$out"
 # one session for each corner, since figures mix when several are loaded
 failed=0
 for corner in "${corners[@]}"; do
-  spef=$([ "$corner" = ff ] && echo "$spef_ff" || echo "$spef_ss")
+  case "$corner" in
+    ss) spef=$spef_ss ;;
+    ff) spef=$spef_ff ;;
+    tt) spef=$spef_tt ;;
+    *) echo "check_clock: FAIL unknown corner $corner"; failed=$((failed + 1)); continue ;;
+  esac
   log=$out/clock_$corner.log
   started=$(date +%s)
   echo "check_clock: $corner session started, log $log"

@@ -19,14 +19,16 @@ set insertion_limit [setting CLOCK_INSERTION_LIMIT_PS 350]
 set skew_limit [setting CLOCK_SKEW_LIMIT_PS 80]
 set port_limit [setting CLOCK_PORT_LIMIT_PS 30]
 set mean_floor [setting CLOCK_MEAN_FLOOR_PS 280]
+set slew_limit [setting CLOCK_SLEW_LIMIT_PS 60]
+set plant [setting CLOCK_PLANT_SLOW_MACRO ""]
 set insertion_target 300
 set skew_target 60
 set port_target 15
 set clock_name clk_pix
 set prefix "check_clock: $corner"
 
-if {$corner ni {SS FF}} {
-  error "check_clock: corner $corner is neither SS nor FF"
+if {$corner ni {SS FF TT}} {
+  error "check_clock: corner $corner is not SS, FF or TT"
 }
 foreach file [list $database constraints/func.sdc {*}$spef] {
   if {![file readable $file]} {
@@ -66,6 +68,23 @@ if {$spef ne ""} {
   puts "$prefix: parasitics estimated from placement"
 }
 set_propagated_clock [all_clocks]
+
+# plant a slow macro clock pin
+# Only the check's bad-input case sets this: 150 fF on one macro's clock net
+# must take that pin over the slew limit.
+if {$plant ne ""} {
+  set planted {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name [$pin instance]] eq $plant} {
+      lappend planted $pin
+    }
+  }
+  if {[llength $planted] != 1} {
+    error "check_clock: no macro clock pin of $plant to plant"
+  }
+  set_load 150 [get_nets -of_objects $planted]
+  puts "$prefix: planted 150 fF on the clock net of $plant/clk"
+}
 worst_slack -max
 puts "$prefix: design read and timed in [expr {[clock seconds] - $start}] s"
 
@@ -161,7 +180,11 @@ if {$corner eq "SS"} {
 } else {
   judge "insertion delay, largest" $high "" ""
 }
-incr failed [judge "skew, largest less smallest" [expr {$high - $low}] $skew_limit $skew_target]
+if {$corner eq "TT"} {
+  judge "skew, largest less smallest" [expr {$high - $low}] "" ""
+} else {
+  incr failed [judge "skew, largest less smallest" [expr {$high - $low}] $skew_limit $skew_target]
+}
 
 # register mean against the floor that the SDC's neighbour offset assumes
 if {$corner eq "SS"} {
@@ -180,9 +203,40 @@ dict for {name offset} $port_registers {
 }
 puts [format "%s:      %d port registers, register mean %.1f ps, %d of them more than %g ps away" $prefix \
   [dict size $port_registers] $register_mean $beyond_target $port_target]
-incr failed [judge "port register offset from the mean, largest" $worst $port_limit $port_target]
+incr failed [judge "port register offset from the mean, largest" $worst $port_limit [expr {$corner eq "TT" ? "" : $port_target}]]
 foreach {name distance} [lrange $ranked 0 19] {
   puts [format "%s:        %+7.1f ps  %s" $prefix [dict get $port_registers $name] $name]
+}
+
+# clock pin slew of every register, clock gate and macro
+# The 60 ps limit holds at TT, where sign-off judges it. The other corners
+# only report the figure.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : ([string match ICG* $master] ? "gate" : "register")}]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "check_clock: no slew at [get_full_name $pin]"
+  }
+  lappend slews [list $slew [get_full_name $pin] $kind]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set macro_slews [lsearch -all -inline -index 2 $slews macro]
+if {![llength $macro_slews]} {
+  error "check_clock: no macro clock pin found"
+}
+set over [lmap entry $slews {expr {[lindex $entry 0] > $slew_limit ? $entry : [continue]}}]
+puts [format "%s:      %d clock pins (%d macro), %d over %g ps, slowest macro %.1f ps %s" $prefix \
+  [llength $slews] [llength $macro_slews] [llength $over] $slew_limit {*}[lrange [lindex $macro_slews 0] 0 1]]
+if {$corner eq "TT"} {
+  incr failed [judge "clock pin slew, largest" [lindex $slews 0 0] $slew_limit ""]
+} else {
+  judge "clock pin slew, largest" [lindex $slews 0 0] "" ""
+}
+foreach entry [lrange $over 0 19] {
+  puts [format "%s:        over %6.1f ps  %s (%s)" $prefix {*}$entry]
 }
 
 puts "$prefix: [expr {$failed ? "FAIL" : "PASS"}] in [expr {[clock seconds] - $start}] s"

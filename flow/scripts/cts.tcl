@@ -220,6 +220,15 @@ proc balance {net target shift} {
       }
       continue
     }
+    if {[string match clock_macro_pin_* [[$iterm getInst] getName]]} {
+      # delay a macro ahead of its pin driver, which must stay its only load
+      set output [tree_output [$iterm getInst]]
+      set count [expr {min(int(floor(($target - [latest_below $output] - $shift - 2 * $tolerance) / $unit)), 12)}]
+      if {$count > 0} {
+        delay_pin $iterm $count
+      }
+      continue
+    }
     if {[set output [tree_output [$iterm getInst]]] eq "" || [latest_below $output] < -1e8} {
       continue
     }
@@ -252,6 +261,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macro_drivers {}
 foreach entry $macros {
   lassign $entry macro original gate
   set pin [$macro findITerm clk]
@@ -275,7 +285,28 @@ foreach entry $macros {
   [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block [$buffer getName]_net]
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+
+  # drive the clock pin from beside it
+  # The macro's clock pin loads its net with 25 fF at the far end of up to
+  # 60 um of wire, which gave up to 132 ps of slew at the pin at SS. A buffer
+  # just outside the halo, level with the pin, drives the pin alone, so the
+  # long wire ends in one buffer input.
+  set driver [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clock_macro_pin_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]]
+  set outline [$macro getBBox]
+  set width [[$driver getMaster] getWidth]
+  set height [[$driver getMaster] getHeight]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set driver_x [expr {[$outline xMin] - round(2.5 * $dbu) - $width}]
+  } else {
+    set driver_x [expr {[$outline xMax] + round(2.5 * $dbu)}]
+  }
+  $driver setLocation $driver_x [expr {$y - $height / 2}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $net
+  set pin_net [odb::dbNet_create $block [$driver getName]_net]
+  [$driver findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  lappend macro_drivers $driver
   set original [$block findNet $original]
   if {$original ne "NULL" && [llength [$original getITerms]] == 0 && [llength [$original getBTerms]] == 0} {
     odb::dbNet_destroy $original
@@ -712,6 +743,17 @@ assign_ndr -ndr clock_double -all_clocks
 measure_sinks
 puts $report "after timing repair:"
 clock_summary $report $facing
+
+# report the macro clock pins
+set macro_slews {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_slews [list [format %.1f [get_property $pin slew_max]] [$inst getName]]
+  }
+}
+set macro_slews [lsort -real -decreasing -index 0 $macro_slews]
+puts $report "[llength $macro_slews] macro clock pins, [llength $macro_drivers] pin drivers, slowest at SS [lrange $macro_slews 0 2]"
 puts $report [format "setup WNS at SS  %8.1f ps (before repair %.1f)" [worst_slack -max] $before_setup]
 puts $report [format "setup TNS at SS  %8.1f ps (before repair %.1f)" [total_negative_slack -max] $before_tns]
 puts $report [format "hold WNS at FF   %8.1f ps (before repair %.1f)" [worst_slack -min] $before_hold]
