@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+results=()
+declare -A background_pids
 
 # run one named check and count it
 check() {
@@ -15,10 +17,12 @@ check() {
   local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
+    results+=("$name passed $((SECONDS - start))")
     echo "=== check $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    results+=("$name FAILED $((SECONDS - start))")
     echo "=== check $name FAILED in $((SECONDS - start)) s"
   fi
 }
@@ -29,62 +33,122 @@ case "$set_name" in
   *) echo "usage: scripts/run_checks.sh [ci|signoff]"; exit 1 ;;
 esac
 
-# checks that CI runs on every change
-ci_checks() {
-  # reference model and unit benches
-  check model python3 -m unittest tests.test_model
-  check unit_store bash tests/unit/store/run_tests.sh
-  check unit_front bash tests/unit/front/run_tests.sh
-  check unit_back python3 tests/unit/back/run_tests.py
-  check unit_ctrl bash tests/unit/ctrl/run.sh
-  check lint bash tests/unit/ctrl/lint.sh
-
-  # sign-off on the sources: lock, design, testbench, coverage and mutants
-  check signoff_function signoff run signoff/dms.toml -j 8 --out build/signoff/function --only lock,design,bench,coverage,mutants
-
-  # flow through placement, then the early sign-off and the floorplan check
-  check flow_place make place
-  check flow_early make flow-early
-  check flow_floorplan make flow-check
-  check flow_floorplan_faults make flow-check-faults
-  check eco_lock make check-eco-lock
-
-  # own checks: four-state reset on RTL and netlist, threshold flavors, and their bad inputs
-  check fourstate make check-fourstate
-  check fourstate_netlist make check-fourstate-netlist
-  check vt make check-vt
-  check own_faults make check-faults-own
-
-  # kit update: derived kit, its damaged inputs and the banned-cell check
-  check kit_faults make check-kit-faults
-}
-
-# Start one named check beside the others, with its output in a log.
-declare -A background_pids
-background() {
+# run one named check into its log, with its status for collect
+logged() {
   local name="$1"
   shift
   mkdir -p build/checks
-  echo "=== check $name started beside the others: $* (output in build/checks/$name.log)"
-  ( start=$SECONDS; "$@" >"build/checks/$name.log" 2>&1; echo "$? $((SECONDS - start))" >"build/checks/$name.rc" ) &
+  rm -f "build/checks/$name.rc"
+  echo "=== check $name started: $* (log build/checks/$name.log)"
+  local start=$SECONDS rc=0
+  "$@" >"build/checks/$name.log" 2>&1 || rc=$?
+  echo "$rc $((SECONDS - start))" >"build/checks/$name.rc"
+  if [ "$rc" -eq 0 ]; then
+    echo "=== check $name passed in $((SECONDS - start)) s"
+  else
+    echo "=== check $name FAILED in $((SECONDS - start)) s"
+  fi
+  return "$rc"
+}
+
+# fail a check that cannot run
+not_run() {
+  local name="$1"
+  shift
+  mkdir -p build/checks
+  echo "not run: $*" >"build/checks/$name.log"
+  echo "1 0" >"build/checks/$name.rc"
+  echo "=== check $name FAILED: not run, $*"
+}
+
+# Start one named check beside the others, with its output in a log.
+background() {
+  local name="$1"
+  shift
+  logged "$name" "$@" &
   background_pids[$name]=$!
 }
 
-# Wait for a check started by background and count it.
+# Wait for a check that ran beside the others and count it.
 collect() {
   local name="$1"
-  wait "${background_pids[$name]}"
-  tail -20 "build/checks/$name.log"
+  local pid=${background_pids[$name]:-}
+  [ -z "$pid" ] || wait "$pid" 2>/dev/null
   local rc=1 took=0
   [ -s "build/checks/$name.rc" ] && read -r rc took <"build/checks/$name.rc"
   if [ "$rc" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== check $name passed in $took s"
+    results+=("$name passed $took")
+    echo "=== check $name passed in $took s: $(grep -v '^make\[[0-9]*\]: ' "build/checks/$name.log" | tail -1)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== check $name FAILED in $took s"
+    results+=("$name FAILED $took")
+    echo "=== check $name FAILED in $took s, last lines of build/checks/$name.log:"
+    if [ -f "build/checks/$name.log" ]; then
+      tail -30 "build/checks/$name.log" | sed 's/^/  /'
+    else
+      echo "  no log: the check never started"
+    fi
   fi
+}
+
+# reference model, unit benches, lint, four-state reset on RTL, kit faults
+ci_unit_checks() {
+  logged model python3 -m unittest tests.test_model
+  logged unit_store bash tests/unit/store/run_tests.sh
+  logged unit_front bash tests/unit/front/run_tests.sh
+  logged unit_back python3 tests/unit/back/run_tests.py
+  logged unit_ctrl bash tests/unit/ctrl/run.sh
+  logged lint bash tests/unit/ctrl/lint.sh
+  logged fourstate make check-fourstate
+  logged kit_faults make check-kit-faults
+}
+
+# flow through placement, then every check on its databases side by side
+ci_flow_checks() {
+  local placed=build/flow/5_place.odb
+  local on_placed=(flow_early flow_floorplan flow_floorplan_faults eco_lock vt own_faults)
+  local name
+  if ! logged flow_place make place; then
+    for name in "${on_placed[@]}"; do
+      not_run "$name" "make place failed"
+    done
+    logged fourstate_netlist make check-fourstate-netlist
+    return
+  fi
+
+  # Pass -o for the placed database, so that the makes running side by side
+  # never rerun the flow's stamp rules, which all write the same stamp files.
+  logged flow_early make -o "$placed" flow-early FLOW_THREADS=4 &
+  logged flow_floorplan make -o "$placed" flow-check &
+  logged flow_floorplan_faults make -o "$placed" flow-check-faults &
+  logged eco_lock make check-eco-lock &
+  logged fourstate_netlist make check-fourstate-netlist &
+  logged vt make check-vt &
+  logged own_faults make check-faults-own &
+  wait
+}
+
+# Checks that CI runs on every change, as three parts side by side. The
+# thread counts fill the 15 cores: placement 8, sign-off 5 and the unit
+# benches 2, and after placement 15 for the checks on its database.
+ci_checks() {
+  rm -f build/checks/*.rc
+
+  # start the parts
+  background signoff_function signoff run signoff/dms.toml -j 5 --out build/signoff/function --only lock,design,bench,coverage,mutants
+  ci_unit_checks &
+  ci_flow_checks &
+  wait
+
+  # count every check in the order of the summary
+  local name
+  for name in model unit_store unit_front unit_back unit_ctrl lint signoff_function \
+      flow_place flow_early flow_floorplan flow_floorplan_faults eco_lock \
+      fourstate fourstate_netlist vt own_faults kit_faults; do
+    collect "$name"
+  done
 }
 
 # the whole block rebuilt to the GDS, then the kit-update ECO on its final
@@ -118,6 +182,12 @@ signoff_checks() {
 
 "${set_name}_checks"
 
+# summary
+echo "=== summary"
+for result in "${results[@]}"; do
+  read -r name verdict took <<<"$result"
+  printf '  %-24s %-6s %6s s\n' "$name" "$verdict" "$took"
+done
 echo "failed checks: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, wall time $SECONDS s"
 [ "$failed" -eq 0 ]
