@@ -139,8 +139,10 @@ eco-kit-plans-fault: $(ECO_KIT)
 	[ "$$failed" -eq "$$expect" ] && [ "$$expect" -gt 0 ]
 
 # full sign-off of the ECO's layout
+# ECO_SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+ECO_SIGNOFF_ARGS ?=
 eco-kit-signoff: $(ECO_DIR)/6_final.gds
-	signoff run signoff/dms_eco.toml -D eco=$(ECO_DIR) -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/dms_eco.toml -D eco=$(ECO_DIR) -j $(ECO_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
 # hand-off views of the ECO, built and read back as the block's are
 ECO_VIEWS_DIR ?= build/eco_views

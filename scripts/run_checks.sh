@@ -153,14 +153,16 @@ ci_checks() {
 
 # the whole block rebuilt to the GDS, then the kit-update ECO on its final
 # database, then sign-off in full and the own checks of both
-# The thread counts are those of runs 20 and 21 (the block's build and the
-# ECO's route at 14), since a stage's result can follow its thread count. The
-# ECO's sign-off runs at 8 threads beside the block's at 6.
+# The block is built at 14 threads, since global placement can follow its
+# thread count. The block's sign-off runs beside the kit-update ECO (5 and 10
+# threads), and the ECO's sign-off beside the own checks.
 signoff_checks() {
   check flow_gds make gds pictures FLOW_THREADS=14
-  check eco_kit make eco-kit eco-gds ECO_THREADS=14
-  background eco_signoff make eco-kit-signoff ECO_THREADS=8
-  check signoff signoff run signoff/dms.toml -j 6 --record --out build/signoff/dms
+  background signoff signoff run signoff/dms.toml -j 5 --record --out build/signoff/dms
+  check eco_kit make eco-kit eco-gds ECO_THREADS=10
+  background eco_signoff make eco-kit-signoff ECO_THREADS=6 ECO_SIGNOFF_ARGS=--record
+
+  # own checks of the block
   check flow_floorplan make flow-check
   check clock_final make check-clock-final
   check vt_final make check-vt CHECK_NETLIST=build/flow/6_final.v CHECK_PLACED=build/flow/6_final.odb
@@ -170,14 +172,17 @@ signoff_checks() {
   check fourstate_netlist make check-fourstate-netlist CHECK_NETLIST=build/flow/6_final.v
   check own_faults make check-faults-own
   check views make views check-views
+  check views_faults make check-views-faults
 
-  # sign-off and own checks of the ECO
-  collect eco_signoff
+  # own checks of the ECO
   check eco_clock make eco-kit-clock
   check eco_vt make check-vt CHECK_NETLIST=build/eco/6_final.v CHECK_PLACED=build/eco/6_final.odb
   check eco_scan make check-scan SCAN_DB=build/eco/6_final.odb SCAN_DIR=build/scan_eco
   check eco_fourstate make check-fourstate-netlist CHECK_NETLIST=build/eco/6_final.v
   check eco_views make eco-views
+
+  collect signoff
+  collect eco_signoff
 }
 
 "${set_name}_checks"
