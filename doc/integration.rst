@@ -27,9 +27,12 @@ is kept in the repository.
    * - LEF abstract
      - ``build/views/dms.lef``
      - ``build/eco_views/dms.lef``
-   * - Liberty at SS, FF (and TT)
+   * - Liberty at SS, FF (and TT), late
      - ``build/views/dms_slow.lib``, ``dms_fast.lib``, ``dms_typical.lib``
      - ``build/eco_views/dms_slow.lib``, ``dms_fast.lib``, ``dms_typical.lib``
+   * - Liberty at SS, FF (and TT), early
+     - ``build/views/dms_slow_early.lib``, ``dms_fast_early.lib``, ``dms_typical_early.lib``
+     - ``build/eco_views/dms_slow_early.lib``, ``dms_fast_early.lib``, ``dms_typical_early.lib``
    * - Netlist
      - ``build/views/dms.v``
      - ``build/eco_views/dms.v``
@@ -43,25 +46,143 @@ is kept in the repository.
      - ``build/views/dms_pins.csv``
      - ``build/eco_views/dms_pins.csv``
 
-Each Liberty model is written in a session of its own with one corner loaded,
-from the mode's SDC without a driving cell, so its clock-to-output and port
-arcs are those of that corner alone. ``make check-views`` loads the LEF as a
-macro in an empty top and reads each Liberty model against the port budgets
-below. On run 20's final database (``make views check-views`` in its
-``make signoff``) it found every port inside its budget at SS, FF and TT
-(``0 failure(s)``).
+``make check-views`` loads the LEF as a macro in an empty top, reads each
+Liberty model against the port budgets below and compares every port of the
+models with the block's own timing, as described under Timing models.
 
-Without a driving cell the inputs switch with an ideal edge, and the
-models' session then reads the block's own hold slack at ``s_axis_tvalid``
-as -7.6 ps at SS (run 20). With the SDC's ``BUFx4_ASAP7_75t_L`` driver,
-sign-off reads +5.0 ps there. Drive ``s_axis_tvalid`` from a cell no stronger
-than that buffer, or give it hold margin at the top.
+Timing models
+-------------
 
-The Liberty models leave out the 5% derates, and they keep only the late
-clock-to-output of each output, so they read setup and hold better than the
-block's own timing does (up to about 27 ps on input hold at FF). Judge hold at
-the top with the netlist and its SPEF, as flat timing, and keep the models for
-early planning.
+Each corner has two Liberty models of the block. ``dms_CORNER.lib`` serves
+the max (late) paths and ``dms_CORNER_early.lib`` the min (early) paths. Both
+hold the same setup and hold constraints of every input against its clock
+pin, and they differ only in the clock-to-output arcs, which are late in the
+first and early in the second. Read the pair as the max and min library of
+the corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max build/views/dms_slow.lib
+   read_liberty -corner slow -min build/views/dms_slow_early.lib
+
+A top that reads ``dms_CORNER.lib`` alone times its min paths with the late
+clock-to-output, which is optimistic for hold at the block's outputs.
+
+Every arc of the models equals the block's own timing as sign-off times it.
+That is the corner's extracted parasitics, the SDC's derates (5%, and 10% on
+the fakeram) and the SDC's boundary, which drives every input, the clocks
+too, from a ``BUFx4_ASAP7_75t_L`` and loads every output with 10 fF. The
+arcs count from the pins, and your tool adds the delay of your own driver
+into each pin's capacitance, on the clocks as on the data inputs. The input
+arcs are scalar, so they hold for the slew that the buffer gives at each pin.
+A slower edge at ``clk_pix`` or ``clk_cfg`` also slows the block's own clock
+tree, which the models cannot show. The clock-to-output tables keep the load
+dependence of each output's driver and equal the block at 10 fF of external
+load, to which OpenSTA adds the output pin's own capacitance from the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In the models
+     - At the top
+   * - Setup and hold of each input against its clock pin
+     - Yes, with the block's derates
+     - The arrival at the pin, with your derates on your own cells and nets
+   * - Clock to output, late and early
+     - Yes, with the block's derates
+     - The paths beyond the pin, with your derates
+   * - Clock arrival at ``clk_pix`` and ``clk_cfg``
+     - No
+     - Your clock tree, propagated
+   * - Clock uncertainty
+     - No
+     - Your own, on both clocks
+   * - Clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - For information, without derates
+     - A guide for balancing your tree
+
+The block's derates are inside every arc, so the ``dms`` instance must not be
+derated again. Set its cell delay and check derates to 1.0, for example with
+``set_timing_derate -late -cell_delay 1.0 [get_cells u_dms]`` and the same for
+``-early`` and ``-cell_check``. Time the top with propagated clocks, because
+with an ideal clock OpenSTA takes the model's clock insertion off its
+clock-to-output arcs.
+
+The models are made in three steps for each corner, each in a session of
+its own with one corner loaded:
+
+1. ``flow/scripts/views_model.tcl`` reads the database, the corner's SPEF and
+   the func SDC with the clock ports undriven, writes the raw model with
+   OpenSTA's ``write_timing_model``, and then times the block with the SDC's
+   driving cells on every input. It writes each port's setup, hold and
+   clock-to-output figures to ``work/dms_CORNER.block.tsv``.
+2. ``flow/scripts/views_model_ports.tcl`` times the raw model in a wrapper
+   with the same clocks, driving cells and loads.
+3. ``scripts/views_liberty.py`` moves each arc of the raw model by the
+   difference between the two and writes both models. Their header comment
+   says that they are generated, and by that script.
+
+``write_timing_model`` cannot carry four parts of the block's timing, which
+step 3 supplies:
+
+* The derates. It sets them aside while it times, and its models were the
+  same with and without them.
+* The early clock-to-output. It keeps the late paths only. Two arcs of one
+  type between the same pins do not help either, because OpenSTA times both
+  with the first.
+* A driving cell on a clock port. It adds that cell's delay to every arc of
+  the clock, and the top adds its own again. The clock ports are undriven for
+  the raw model.
+* A driving cell on a data port. Its arcs then start at the driver's input,
+  and the top adds the driver's delay again. The data ports keep the driver
+  for the raw model, since it sets the slew at the first stage of each input.
+
+``make check-views`` checks every port at each corner in sessions of its own.
+``flow/scripts/views_block_ports.tcl`` times the block on its database and the
+corner's SPEF, and ``flow/scripts/views_model_ports.tcl`` times each model
+alone in a wrapper. The setup, hold and late clock-to-output figures are
+taken from the late model, and the setup, hold and early clock-to-output
+figures from the early one. Both sides have the SDC's driving cells and loads
+and no clock uncertainty. The check prints the worst optimistic and the worst
+pessimistic difference of each corner with its port, and writes every figure
+to ``check/compare_CORNER.tsv``. It fails on a figure that is more than
+0.5 ps better than the block, on one that is more than 10 ps worse unless
+``scripts/check_views_pessimism.tsv`` lists its port with a reason, and on a
+figure that only one side has.
+
+So far the models have been built and checked on the route-stage database
+of run 22 (``build/flow/6_route.odb``, with ``6_route.spef`` read
+for SS, FF and TT alike), and not yet on the final database. There ``make
+views check-views`` compared 852 port figures at each corner, and every model
+figure equalled the block's to 0.001 ps, with ``0 failure(s)``. ``make
+check-views-faults`` caught all five damaged views. The raw models of
+``write_timing_model`` read better than the block at every port of that
+database, by the amounts below, which step 3 removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output, late (ps)
+     - Clock to output, early (ps)
+   * - SS
+     - 2.0 to 26.0
+     - 18.1 to 35.5
+     - 22.7 to 41.1
+     - 19.9 to 181.7
+   * - FF
+     - 3.1 to 15.7
+     - 8.6 to 19.9
+     - 11.3 to 23.5
+     - 11.6 to 88.7
+   * - TT
+     - 2.6 to 18.9
+     - 12.1 to 25.6
+     - 15.5 to 30.1
+     - 14.8 to 116.9
 
 Placement and pins
 ------------------
@@ -185,8 +306,5 @@ placement, so they drop into the same place. Its netlist differs: no banned
 cell remains, and its timing models come from extraction with the raised
 wire capacitance. Read its Liberty models in place of the block's.
 
-``make eco-views`` on run 21's final database read every view back with
-``0 failure(s)``. With an ideal input edge, the models' session reads the
-ECO's own hold slack as -1.0 ps at ``s_axis_tvalid`` (SS) and -1.6 ps at
-``m_axis_tready`` (FF). Sign-off, with the SDC's ``BUFx4_ASAP7_75t_L``
-driver, passes them. The same advice on the driver holds as for the block.
+``make eco-views`` makes and checks the ECO's timing models from
+``build/eco`` in the same way as the block's.

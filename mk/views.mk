@@ -7,12 +7,13 @@ VIEWS_THREADS ?= 2
 # Each corner is NAME:PROCESS, and its parasitics are FLOW_DIR/6_final.NAME.spef.
 VIEWS_CORNERS ?= slow:SS fast:FF typical:TT
 VIEWS_MODES ?= func shift
+VIEWS_SDC ?= constraints/func.sdc
 
 views_names = $(foreach corner,$(VIEWS_CORNERS),$(firstword $(subst :, ,$(corner))))
 views_process = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEWS_CORNERS))))
 views_spefs = $(foreach name,$(views_names),$(FLOW_DIR)/6_final.$(name).spef)
 VIEWS_FILES = $(VIEWS_DIR)/dms.gds $(VIEWS_DIR)/dms.lef $(VIEWS_DIR)/dms_pins.csv $(VIEWS_DIR)/dms.v \
-	$(foreach name,$(views_names),$(VIEWS_DIR)/dms_$(name).lib $(VIEWS_DIR)/dms.$(name).spef) \
+	$(foreach name,$(views_names),$(VIEWS_DIR)/dms_$(name).lib $(VIEWS_DIR)/dms_$(name)_early.lib $(VIEWS_DIR)/dms.$(name).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/dms.$(mode).sdc)
 
 .PHONY: views check-views check-views-faults
@@ -74,13 +75,27 @@ $(VIEWS_DIR)/dms.lef $(VIEWS_DIR)/dms_pins.csv &: $(VIEWS_DIR)/stamps/view_abstr
 	$(call views_openroad,abstract,views_abstract)
 
 # write the timing models, one session and one corner each
+# The raw model is timed in a wrapper of its own, and scripts/views_liberty.py
+# sets each of its arcs to the block's own figure from the model's session.
 $(VIEWS_DIR)/stamps/view_model_%.sha: flow-force
 	@test -n "$(call views_process,$*)" || { echo "views: corner $* is not in VIEWS_CORNERS"; exit 1; }
-	$(call views_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.$*.spef constraints/func.sdc \
-	  flow/scripts/views_model.tcl flow/scripts/corners.tcl /opt/signoff/sdc.tcl,$*:$(call views_process,$*))
+	$(call views_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.$*.spef $(VIEWS_SDC) flow/scripts/views_model.tcl \
+	  flow/scripts/views_ports.tcl flow/scripts/views_model_ports.tcl scripts/views_liberty.py flow/scripts/corners.tcl \
+	  /opt/signoff/sdc.tcl,$*:$(call views_process,$*))
 
 $(VIEWS_DIR)/dms_%.lib: $(VIEWS_DIR)/stamps/view_model_%.sha
-	$(call views_openroad,model_$*,views_model,VIEWS_CORNER=$* VIEWS_PROCESS=$(call views_process,$*))
+	$(call views_openroad,model_$*,views_model,VIEWS_CORNER=$* VIEWS_PROCESS=$(call views_process,$*) VIEWS_SDC=$(VIEWS_SDC))
+	@echo "views: raw model_$* in a wrapper"
+	@VIEWS_LIBERTY=$(VIEWS_DIR)/work/dms_$*.raw.lib VIEWS_BLOCK=$(VIEWS_DIR)/work/dms_$*.block.tsv \
+	  VIEWS_OUT=$(VIEWS_DIR)/work/dms_$*.raw.tsv sta -no_init -exit flow/scripts/views_model_ports.tcl \
+	  >$(VIEWS_DIR)/logs/model_$*_raw.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/model_$*_raw.log; exit 1; }
+	python3 scripts/views_liberty.py --raw $(VIEWS_DIR)/work/dms_$*.raw.lib --block $(VIEWS_DIR)/work/dms_$*.block.tsv \
+	  --model $(VIEWS_DIR)/work/dms_$*.raw.tsv --out $@.part --early $(VIEWS_DIR)/dms_$*_early.lib.part
+	mv $(VIEWS_DIR)/dms_$*_early.lib.part $(VIEWS_DIR)/dms_$*_early.lib
+	mv $@.part $@
+
+$(VIEWS_DIR)/dms_%_early.lib: $(VIEWS_DIR)/dms_%.lib
+	@test -s $@ || { echo "views: $@ was not written with $<"; exit 1; }
 
 # resolve the constraints of each mode against every corner, as the flow reads them
 $(VIEWS_DIR)/stamps/view_sdc_%.sha: flow-force
@@ -90,9 +105,10 @@ $(VIEWS_DIR)/stamps/view_sdc_%.sha: flow-force
 $(VIEWS_DIR)/dms.%.sdc: $(VIEWS_DIR)/stamps/view_sdc_%.sha
 	$(call views_openroad,sdc_$*,views_sdc,VIEWS_MODE=$* VIEWS_CORNER_PROCESS='$(subst :, ,$(VIEWS_CORNERS))')
 
-# read the views back as a top would
+# read the views back as a top would, and time every port of the models
+# against the block's own timing
 VIEWS_CHECK = python3 scripts/check_views.py --flow $(FLOW_DIR) --views $(VIEWS_DIR) \
-	--corners '$(VIEWS_CORNERS)' --modes '$(VIEWS_MODES)' --threads $(VIEWS_THREADS)
+	--corners '$(VIEWS_CORNERS)' --modes '$(VIEWS_MODES)' --threads $(VIEWS_THREADS) --sdc $(VIEWS_SDC)
 
 check-views: $(VIEWS_FILES)
 	$(VIEWS_CHECK)

@@ -16,6 +16,11 @@ SUPPLIES = ("VDD", "VSS")
 SUPPLY_LAYERS = ("M8", "M9")
 CLOCKS = ("clk_pix", "clk_cfg")
 SESSION_SECONDS = 900
+OPTIMISM_PS = 0.5
+PESSIMISM_PS = 10.0
+PESSIMISM_TABLE = "scripts/check_views_pessimism.tsv"
+BETTER_WHEN_LARGER = ("early",)
+VIEW_FIGURES = {"late": ("setup", "hold", "late"), "early": ("setup", "hold", "early")}
 GROUPS = [
     ("pixel inputs", ["s_axis_tdata*", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast", "m_axis_tready"]),
     ("pixel outputs", ["m_axis_tdata*", "m_axis_tvalid", "m_axis_tuser", "m_axis_tlast", "s_axis_tready"]),
@@ -118,9 +123,44 @@ def drop_liberty_pin(text, pin):
     return damaged
 
 
+def shift_liberty_arc(text, fault):
+    pin = re.search(r'^    pin\("%s"\) \{\n.*?^    \}\n' % re.escape(fault["pin"]), text, re.S | re.M)
+    if not pin:
+        raise SystemExit(f"views: fault case names Liberty pin {fault['pin']}, which is not there")
+    groups = [group for group in re.finditer(r"^      timing\(\) \{\n.*?^      \}\n", pin.group(0), re.S | re.M)
+              if f"timing_type : {fault['timing_type']};" in group.group(0)]
+    if len(groups) != 1:
+        raise SystemExit(f"views: fault case names {fault['timing_type']} of {fault['pin']}, found {len(groups)} times")
+    group = groups[0].group(0)
+    table = re.search(r'(%s\([^)]*\) \{.*?values\(")([^"]*)("\);)' % fault["table"], group, re.S)
+    if not table:
+        raise SystemExit(f"views: fault case names table {fault['table']}, which {fault['pin']} lacks")
+    values = ",".join(f"{float(value) + fault['shift']:.5f}" for value in table.group(2).split(","))
+    moved = group[:table.start(2)] + values + group[table.end(2):]
+    start = pin.start() + groups[0].start()
+    return text[:start] + moved + text[start + len(group):]
+
+
 def apply_fault(fault, views, work):
     inputs = {"lef": os.path.join(views, "dms.lef")}
     target = fault["view"]
+    if target == "arc":
+        suffix = "_early" if fault.get("early") else ""
+        key = f"lib_{fault['corner']}{suffix}"
+        path = os.path.join(views, f"dms_{fault['corner']}{suffix}.lib")
+        with open(path) as source:
+            text = source.read()
+        damaged = os.path.join(work, os.path.basename(path))
+        with open(damaged, "w") as out:
+            out.write(shift_liberty_arc(text, fault))
+        print(f"views: fault {fault['name']}: {damaged} has {fault['pin']} {fault['timing_type']} {fault['table']} "
+              f"moved by {fault['shift']:+g} ps", flush=True)
+        return key, damaged
+    if target == "raw":
+        key = f"lib_{fault['corner']}"
+        damaged = os.path.join(views, "work", f"dms_{fault['corner']}.raw.lib")
+        print(f"views: fault {fault['name']}: {damaged} stands for dms_{fault['corner']}.lib", flush=True)
+        return key, damaged
     if target == "liberty":
         key = f"lib_{fault['corner']}"
         inputs[key] = os.path.join(views, f"dms_{fault['corner']}.lib")
@@ -301,13 +341,13 @@ def liberty_trees(path):
     return trees, supplies
 
 
-def check_liberty(report, args, work, facts, corner, library, wrapper):
+def check_liberty(report, args, work, facts, corner, library, early, wrapper):
     ports_record = os.path.join(args.views, "work", f"dms_{corner}.ports.tsv")
     output = os.path.join(work, f"liberty_{corner}.tsv")
-    session = {"VIEWS_LIBERTY": library, "VIEWS_CORNER": corner, "VIEWS_TOP": wrapper,
+    session = {"VIEWS_LIBERTY": library, "VIEWS_LIBERTY_EARLY": early, "VIEWS_CORNER": corner, "VIEWS_TOP": wrapper,
                "VIEWS_PORTS": ports_record, "VIEWS_OUT": output}
-    if not report.check(os.path.isfile(library) and os.path.isfile(ports_record),
-                        f"Liberty {corner}: model and its port record present", library):
+    if not report.check(all(os.path.isfile(path) for path in (library, early, ports_record)),
+                        f"Liberty {corner}: late and early models and the port record present", library):
         return None
     text = run(report, f"Liberty {corner} in a wrapper", ["sta", "-no_init", "-exit", "flow/scripts/views_read_lib.tcl"],
                session, os.path.join(work, f"liberty_{corner}.log"))
@@ -428,6 +468,135 @@ def check_liberty(report, args, work, facts, corner, library, wrapper):
     return summary
 
 
+def read_figures(report, path, what):
+    lines = rows(path, report, what)
+    if lines is None:
+        return None
+    figures, through = {}, []
+    for line in lines[:-1]:
+        if line[0] == "figure":
+            figures[tuple(line[1:6])] = float(line[6])
+        elif line[0] == "through":
+            through.append(" ".join(line[1:]))
+    return figures, through
+
+
+def read_pessimism(report):
+    if not report.check(os.path.isfile(PESSIMISM_TABLE), "pessimism table: present", PESSIMISM_TABLE):
+        return None
+    table = []
+    with open(PESSIMISM_TABLE) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.rstrip("\n").split("\t")
+            if not line.strip() or line.startswith("#") or fields[0] == "port":
+                continue
+            if len(fields) != 4 or not fields[3].strip():
+                report.check(False, "pessimism table: every row has port, corner, figure and reason",
+                             f"line {number} of {PESSIMISM_TABLE}")
+                return None
+            table.append(fields)
+    return table
+
+
+def listed(table, corner, key):
+    return next((row[3] for row in table if fnmatch.fnmatchcase(key[1], row[0].replace("[", "[[]"))
+                 and fnmatch.fnmatchcase(corner, row[1]) and fnmatch.fnmatchcase(key[2], row[2])), None)
+
+
+def fresh(path, sources):
+    if not os.path.isfile(path) or not all(os.path.isfile(source) for source in sources):
+        return False
+    with open(path) as source:
+        complete = source.read().rstrip().endswith("done")
+    return complete and all(os.path.getmtime(path) > os.path.getmtime(source) for source in sources)
+
+
+def describe(key, value, sign="+"):
+    return f"{key[1]} {key[2]} {key[3]} ({key[4]} {key[5]}, {key[0]} model) {value:{sign}.2f} ps"
+
+
+def compare_corner(report, args, work, corner, late, early, table):
+    """Time every port of the block and of the model alike, and compare them."""
+    process = dict(entry.split(":") for entry in args.corners.split())[corner]
+    block_out = os.path.join(work, f"block_{corner}.tsv")
+    sources = [os.path.join(args.flow, "6_final.odb"), os.path.join(args.flow, f"6_final.{corner}.spef"), args.sdc,
+               "flow/scripts/views_block_ports.tcl", "flow/scripts/views_ports.tcl"]
+    shared = os.path.join(args.views, "check", f"block_{corner}.tsv")
+    if args.fault and fresh(shared, sources):
+        block_out = shared
+        report.say(f"     block timing {corner}: {shared} of the last read-back, newer than its inputs")
+    else:
+        run(report, f"block timing {corner}", ["openroad", "-exit", "-no_init", "-threads", str(args.threads),
+            "flow/scripts/views_block_ports.tcl"], {"FLOW_DIR": args.flow, "VIEWS_CORNER": corner,
+            "VIEWS_PROCESS": process, "VIEWS_SDC": args.sdc, "VIEWS_OUT": block_out},
+            os.path.join(work, f"block_{corner}.log"))
+    block = read_figures(report, block_out, f"block timing {corner}")
+    if block is None:
+        return None
+
+    # time each model alone, the late one for the max paths and the early one for the min paths
+    model, model_through = {}, []
+    for view, library in (("late", late), ("early", early)):
+        with open(library) as source:
+            first = source.readline()
+        made = "Generated by scripts/views_liberty.py" in first
+        report.check(made, f"Liberty {corner}: the {view} model says that scripts/views_liberty.py made it",
+                     "" if made else f"it begins with {first.strip()[:60]}")
+        model_out = os.path.join(work, f"model_{corner}_{view}.tsv")
+        session = {"VIEWS_LIBERTY": library, "VIEWS_BLOCK": block_out, "VIEWS_OUT": model_out}
+        text = run(report, f"Liberty {corner} {view} timed as the block", ["sta", "-no_init", "-exit",
+                   "flow/scripts/views_model_ports.tcl"], session, os.path.join(work, f"model_{corner}_{view}.log"))
+        complaints = warnings(text)
+        report.check(text is not None and not complaints,
+                     f"Liberty {corner}: the {view} model and the driving cells read without warnings", "; ".join(complaints[:3]))
+        figures = read_figures(report, model_out, f"Liberty {corner} {view} timed as the block")
+        if figures is None:
+            return None
+        model.update({(view,) + key: value for key, value in figures[0].items() if key[1] in VIEW_FIGURES[view]})
+        model_through += figures[1]
+    block, block_through = block
+    block = {(view,) + key: value for key, value in block.items()
+             for view in VIEW_FIGURES if key[1] in VIEW_FIGURES[view]}
+    report.check(not block_through and not model_through, f"Liberty {corner}: no path runs from an input to an output",
+                 ", ".join((block_through + model_through)[:5]))
+    missing = sorted(set(block) - set(model))
+    extra = sorted(set(model) - set(block))
+    report.check(not missing and not extra, f"Liberty {corner}: the models have the block's {len(block)} port figures",
+                 ", ".join([f"{' '.join(key)} of the block is missing" for key in missing[:4]]
+                           + [f"{' '.join(key)} is not in the block" for key in extra[:4]]))
+
+    # optimism is the amount by which the model reads better than the block
+    optimism = {}
+    for key in sorted(set(block) & set(model)):
+        difference = model[key] - block[key]
+        optimism[key] = difference if key[2] in BETTER_WHEN_LARGER else -difference
+    if not report.check(bool(optimism), f"Liberty {corner}: port figures compared", "" if optimism else "none in common"):
+        return None
+    worst = max(optimism, key=optimism.get)
+    best = min(optimism, key=optimism.get)
+    report.say(f"     against the block: worst optimistic {describe(worst, optimism[worst])}, "
+               f"worst pessimistic {describe(best, -optimism[best], '')}")
+    better = [key for key, value in optimism.items() if value > OPTIMISM_PS]
+    report.check(not better, f"Liberty {corner}: no figure is optimistic by more than {OPTIMISM_PS} ps",
+                 f"{len(better)} figures, " + ", ".join(describe(key, optimism[key]) for key in
+                                                    sorted(better, key=optimism.get, reverse=True)[:6]) if better else "")
+    worse = [key for key, value in optimism.items() if -value > PESSIMISM_PS]
+    reasons = {key: listed(table or [], corner, key) for key in worse}
+    for key in sorted(worse, key=optimism.get):
+        reason = f"listed in {PESSIMISM_TABLE}: {reasons[key]}" if reasons[key] else "not listed"
+        report.say(f"     pessimistic: {describe(key, -optimism[key], '')}, {reason}")
+    unlisted = [key for key in worse if not reasons[key]]
+    report.check(table is not None and not unlisted,
+                 f"Liberty {corner}: no figure is pessimistic by more than {PESSIMISM_PS:g} ps without a reason",
+                 f"{len(unlisted)} figures, " + ", ".join(describe(key, -optimism[key], '') for key in
+                                                      sorted(unlisted, key=optimism.get)[:6]) if unlisted else "")
+    with open(os.path.join(work, f"compare_{corner}.tsv"), "w") as out:
+        out.write("model\tport\tfigure\ttransition\tclock\tedge\tblock_ps\tmodel_ps\toptimism_ps\n")
+        for key, value in optimism.items():
+            out.write("\t".join(key) + f"\t{block[key]:.3f}\t{model[key]:.3f}\t{value:.3f}\n")
+    return {"count": len(optimism), "worst": (worst, optimism[worst]), "best": (best, -optimism[best])}
+
+
 def parse(value):
     return None if value in ("none", "-", "") else float(value)
 
@@ -476,6 +645,19 @@ def write_summary(report, summaries):
                        f"{worst[0]:>16s} {worst[1]:>16s}")
 
 
+def write_comparison(report, comparisons):
+    report.say("")
+    report.say("Models against the block's own timing with derates, in ps, with the SDC's driving cells and loads on both")
+    report.say("sides and no clock uncertainty. Optimism is the amount by which the model reads better.")
+    report.say(f"{'corner':8s} {'figures':>7s}  {'worst optimism':50s}  worst pessimism")
+    for corner, entry in comparisons.items():
+        if entry:
+            (worst, optimism), (best, pessimism) = entry["worst"], entry["best"]
+            report.say(f"{corner:8s} {entry['count']:7d}  {describe(worst, optimism):50s}  {describe(best, pessimism, '')}")
+        else:
+            report.say(f"{corner:8s} {'-':>7s}  not compared")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
@@ -483,6 +665,7 @@ def main():
     parser.add_argument("--corners", default="slow:SS fast:FF typical:TT")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--fault")
     args = parser.parse_args()
 
@@ -502,6 +685,7 @@ def main():
     corners = [entry.split(":")[0] for entry in args.corners.split()]
     for corner in corners:
         inputs[f"lib_{corner}"] = os.path.join(args.views, f"dms_{corner}.lib")
+        inputs[f"lib_{corner}_early"] = os.path.join(args.views, f"dms_{corner}_early.lib")
     if fault:
         key, damaged = apply_fault(fault, args.views, work)
         inputs[key] = damaged
@@ -517,9 +701,15 @@ def main():
     check_lef(report, args, work, facts, inputs["lef"], wrapper)
     check_pin_table(report, args, facts)
     summaries = {}
+    comparisons = {}
+    table = read_pessimism(report)
     for corner in corners:
-        summaries[corner] = check_liberty(report, args, work, facts, corner, inputs[f"lib_{corner}"], wrapper)
+        summaries[corner] = check_liberty(report, args, work, facts, corner, inputs[f"lib_{corner}"],
+                                          inputs[f"lib_{corner}_early"], wrapper)
+        comparisons[corner] = compare_corner(report, args, work, corner, inputs[f"lib_{corner}"],
+                                             inputs[f"lib_{corner}_early"], table)
     write_summary(report, summaries)
+    write_comparison(report, comparisons)
 
     report.say("")
     report.say(f"{report.failures} failure(s); per-port figures in {work}/ports_CORNER.tsv")

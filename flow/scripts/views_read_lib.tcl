@@ -4,9 +4,16 @@ set corner $::env(VIEWS_CORNER)
 set out [open $::env(VIEWS_OUT) w]
 fconfigure $out -buffering line
 
-# read the model and link it under a wrapper
-read_liberty $::env(VIEWS_LIBERTY)
-set cells [get_lib_cells -quiet */dms]
+# read the late and early models and link them under a wrapper
+# OpenSTA takes the early model's arcs for the min paths.
+read_liberty -max $::env(VIEWS_LIBERTY)
+read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
+set cells {}
+foreach library [get_libs *] {
+  if {[get_property $library filename] eq $::env(VIEWS_LIBERTY)} {
+    set cells [get_lib_cells -quiet [get_name $library]/dms]
+  }
+}
 if {[llength $cells] != 1} {
   error "views: [llength $cells] cells named dms in $::env(VIEWS_LIBERTY)"
 }
@@ -17,7 +24,7 @@ link_design dms_top
 # list the model's ports
 # Bus names come with their bits, so a name that has bits is left out.
 set names {}
-foreach pin [get_lib_pins */dms/*] {
+foreach pin [get_lib_pins -of_objects $cells] {
   dict set names [get_name $pin] [get_property $pin direction]
 }
 dict for {name direction} $names {

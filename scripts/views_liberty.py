@@ -1,0 +1,125 @@
+# DMS timing model from write_timing_model and the block's port figures
+
+import argparse
+import re
+import sys
+
+CHECKS = {"setup_rising": ("setup", "^"), "setup_falling": ("setup", "v"),
+          "hold_rising": ("hold", "^"), "hold_falling": ("hold", "v")}
+OUTPUTS = {"rising_edge": "^", "falling_edge": "v"}
+INFORMATION = ("min_clock_tree_path", "max_clock_tree_path")
+TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+
+
+def read_figures(path):
+    clocks, figures, through = {}, {}, []
+    with open(path) as source:
+        lines = [line.rstrip("\n").split("\t") for line in source if line.strip()]
+    if not lines or lines[-1] != ["done"]:
+        raise SystemExit(f"views: {path} ends early")
+    for fields in lines[:-1]:
+        if fields[0] == "clock":
+            for port in fields[5:]:
+                clocks[port] = fields[1]
+        elif fields[0] == "figure":
+            figures[tuple(fields[1:6])] = float(fields[6])
+        elif fields[0] == "through":
+            through.append(" ".join(fields[1:]))
+        elif fields[0] not in ("drive", "load", "library"):
+            raise SystemExit(f"views: {path} has an unknown row {fields[0]}")
+    return clocks, figures, through
+
+
+def shift(body, tables, offset):
+    """Add offset to every value of the named tables in a timing group."""
+    def move(found):
+        values = [f"{float(value) + offset:.5f}" for value in found.group(2).split(",")]
+        return found.group(1) + ",".join(values) + found.group(3)
+    for table in tables:
+        pattern = re.compile(r'(%s\([^)]*\) \{.*?values\(")([^"]*)("\);)' % table, re.S)
+        body, count = pattern.subn(move, body, count=1)
+        if count != 1:
+            raise SystemExit(f"views: no {table} table to correct")
+    return body
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--raw", required=True, help="model as write_timing_model wrote it")
+    parser.add_argument("--block", required=True, help="the block's port figures")
+    parser.add_argument("--model", required=True, help="the raw model's port figures in a wrapper")
+    parser.add_argument("--out", required=True, help="model for the max paths")
+    parser.add_argument("--early", required=True, help="model for the min paths")
+    args = parser.parse_args()
+
+    clocks, block, block_through = read_figures(args.block)
+    _, model, model_through = read_figures(args.model)
+    if block_through or model_through:
+        raise SystemExit("views: paths from an input to an output, which the model cannot correct: "
+                         + ", ".join((block_through + model_through)[:5]))
+    with open(args.raw) as source:
+        text = source.read()
+
+    # correct each timing group of each pin, once for each view
+    used = set()
+    counts = {}
+
+    def correct_group(pin, group, side):
+        kind = re.search(r"timing_type : (\w+);", group)
+        related = re.search(r'related_pin : "([^"]+)";', group)
+        kind = kind.group(1) if kind else "combinational"
+        if kind in INFORMATION:
+            return group
+        if kind not in CHECKS and kind not in OUTPUTS:
+            raise SystemExit(f"views: pin {pin} has a {kind} arc, which the model cannot correct")
+        clock = clocks.get(related.group(1)) if related else None
+        if clock is None:
+            raise SystemExit(f"views: pin {pin} has a {kind} arc from {related and related.group(1)}, which is no clock port")
+        figure, edge = CHECKS[kind] if kind in CHECKS else (side, OUTPUTS[kind])
+        for table, rf in TABLES.items():
+            if table not in group:
+                continue
+            key = (pin, figure, rf, clock, edge)
+            if key not in block or key not in model:
+                raise SystemExit(f"views: no {'block' if key not in block else 'model'} figure for {' '.join(key)}")
+            group = shift(group, [table], block[key] - model[key])
+            if key not in used:
+                used.add(key)
+                counts.setdefault(figure, []).append(block[key] - model[key])
+        return group
+
+    def correct(side):
+        def correct_pin(found):
+            groups = re.compile(r"^      timing\(\) \{\n.*?^      \}\n", re.S | re.M)
+            return groups.sub(lambda group: correct_group(found.group(1), group.group(0), side), found.group(0))
+        pins = re.compile(r'^    pin\("([^"]+)"\) \{\n.*?^    \}\n', re.S | re.M)
+        return pins.sub(correct_pin, text)
+
+    views = {side: correct(side) for side in ("late", "early")}
+    unused = sorted(set(block) - used)
+    if unused:
+        raise SystemExit(f"views: {len(unused)} block figures have no model arc, first {' '.join(unused[0])}")
+
+    # say what made each file
+    library = re.search(r"^library \((\w+)\)", text, re.M)
+    if not library:
+        raise SystemExit(f"views: no library name in {args.raw}")
+    for side, path in (("late", args.out), ("early", args.early)):
+        note = (f"Generated by scripts/views_liberty.py from OpenSTA write_timing_model, with every port arc "
+                f"set to the block's own timing with derates, clock to output {side}")
+        view, count = re.subn(r'^  comment\s*: "[^"]*";', f'  comment                        : "{note}";',
+                              views[side], count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"views: no comment attribute in {args.raw}")
+        if side == "early":
+            view = view.replace(library.group(0), f"library ({library.group(1)}_early)", 1)
+        with open(path, "w") as out:
+            out.write(f"/* {note}. */\n" + view)
+    print(f"views: {args.out} and {args.early} set from {args.block}")
+    for figure, moves in sorted(counts.items()):
+        print(f"views:   {len(moves)} {figure} tables moved by {min(moves):+.2f} to {max(moves):+.2f} ps")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
