@@ -63,10 +63,11 @@ pictures: doc/layout_routed.png
 	@cat $*/reports/eco_repair.txt
 
 %/stamps/eco_route.sha: %/6_eco_repaired.odb flow-force
-	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl flow/scripts/eco_access.tcl flow/scripts/route_kept.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
+	$(call flow_stamp,$*/6_eco_repaired.odb flow/scripts/eco_route.tcl flow/scripts/eco_access.tcl flow/scripts/route_kept.tcl flow/scripts/route_window.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
 
 # ECO_ROUTE=held routes only the nets that the ECO opened, with the kept
-# nets made special for the route; incremental routes the same nets with
+# nets made special for the route; window does the same inside the box of
+# the open nets alone (route_window.tcl); incremental routes the same nets with
 # every net a signal net, and the router's first passes sweep the whole
 # block (about 70 minutes each in run 18); full routes the whole block again
 # on the kept global routes.
@@ -77,7 +78,7 @@ export ECO_ROUTE
 # fresh session, with the nets that its log names unrouted too.
 %/6_eco.odb: %/stamps/eco_route.sha
 	@mkdir -p $*/logs $*/reports
-	if [ "$(ECO_ROUTE)" = held ]; then \
+	if [ "$(ECO_ROUTE)" = held ] || [ "$(ECO_ROUTE)" = window ]; then \
 	  $(FLOW_ENV) /usr/bin/time -f "flow: eco_access took %e s, %M kB" \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_access.log flow/scripts/eco_access.tcl >/dev/null; \
 	fi

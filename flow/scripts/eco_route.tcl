@@ -2,7 +2,7 @@
 
 source flow/scripts/corners.tcl
 set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
-if {$mode eq "held"} {
+if {$mode in {held window}} {
   read_db $::env(FLOW_DIR)/6_eco_access.odb
 } else {
   read_db $::env(FLOW_DIR)/6_eco_repaired.odb
@@ -44,10 +44,22 @@ if {$open_nets > 0 && $mode eq "full"} {
 # route and fill again
 set violations 0
 set antennas 0
-if {$open_nets > 0 && $mode eq "held"} {
+if {$open_nets > 0 && $mode in {held window}} {
   source flow/scripts/route_kept.tcl
   set held [hold_kept_nets $block [changed_areas $block 500 5000]]
+
+  # limit the route to the box of the open nets
+  # ECO_ROUTE=window also cuts the die, the gcell grid and the global routes
+  # to that box for the route (route_window.tcl). It saves time only where
+  # the ECO's cells lie close together.
+  if {$mode eq "window"} {
+    source flow/scripts/route_window.tcl
+    set window [limit_gcell_grid $block [window_of_open_nets $block 7]]
+  }
   set failed [catch {detailed_route -no_pin_access -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  if {$mode eq "window"} {
+    restore_gcell_grid $block $window
+  }
   set replaced [release_kept_nets $held]
   if {$failed} {
     error $message
