@@ -1,5 +1,8 @@
 # DMS block build
 
+# A stage that fails leaves no output behind, so that a later make runs it again.
+.DELETE_ON_ERROR:
+
 .PHONY: all help
 all: help
 

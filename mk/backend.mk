@@ -80,15 +80,15 @@ export ECO_ROUTE
 	@mkdir -p $*/logs $*/reports
 	if [ "$(ECO_ROUTE)" = held ] || [ "$(ECO_ROUTE)" = window ]; then \
 	  $(FLOW_ENV) /usr/bin/time -f "flow: eco_access took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_access.log flow/scripts/eco_access.tcl >/dev/null; \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_access.log flow/scripts/eco_access.tcl >$*/logs/eco_access.out; \
 	fi
 	@echo "flow: eco_route started"
 	$(FLOW_ENV) /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null \
-	|| { grep -q 'DRT-1231' $*/logs/eco_route.log || exit 1; \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >$*/logs/eco_route.out \
+	|| { grep -q 'DRT-1231' $*/logs/eco_route.log || { tail -5 $*/logs/eco_route.out; exit 1; }; \
 	  mv $*/logs/eco_route.log $*/logs/eco_route.first.log; echo "flow: eco_route again after DRT-1231"; \
 	  $(FLOW_ENV) ROUTE_RETRY_LOG=$*/logs/eco_route.first.log /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >/dev/null; }
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >$*/logs/eco_route.out; }
 	@cat $*/reports/eco.txt
 
 # last misses by threshold-flavour swaps on the routed ECO, which change no wire

@@ -34,7 +34,7 @@ check-clock-tree:
 	  echo "checks: trial clock tree on a copy of $(CHECK_PLACED)"; \
 	  TREE_INPUT=$(CHECK_PLACED) TREE_OUTPUT=$(CHECK_TRIAL_TREE) FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	    /usr/bin/time -f "checks: trial tree took %e s" \
-	    openroad -exit -no_init -threads 2 -log $(CHECKS_DIR)/clock/tree.log tests/cases/checks/clock_tree.tcl >/dev/null \
+	    openroad -exit -no_init -threads 2 -log $(CHECKS_DIR)/clock/tree.log tests/cases/checks/clock_tree.tcl >$(CHECKS_DIR)/clock/tree.out \
 	    || { tail -5 $(CHECKS_DIR)/clock/tree.log; exit 1; }; \
 	else \
 	  echo "checks: trial clock tree $(CHECK_TRIAL_TREE) is up to date"; \

@@ -33,8 +33,8 @@ define eco_openroad
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@echo "eco: $(1) started"
 	$(ECO_ENV) /usr/bin/time -f "eco: $(1) took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/$(1).log flow/scripts/$(1).tcl >/dev/null \
-	  || { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/$(1).log | tail -5; exit 1; }
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/$(1).log flow/scripts/$(1).tcl >$(ECO_DIR)/logs/$(1).out \
+	  || { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/$(1).log $(ECO_DIR)/logs/$(1).out | tail -5; exit 1; }
 endef
 
 # start figures and parasitics with the derived rules
@@ -63,11 +63,11 @@ $(ECO_DIR)/6_kit_routed.odb: $(ECO_DIR)/stamps/kit_route.sha
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@echo "eco: eco_kit_route started"
 	$(ECO_ENV) /usr/bin/time -f "eco: eco_kit_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >/dev/null \
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >$(ECO_DIR)/logs/eco_kit_route.out \
 	|| { grep -q 'DRT-1231' $(ECO_DIR)/logs/eco_kit_route.log || { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/eco_kit_route.log | tail -5; exit 1; }; \
 	  mv $(ECO_DIR)/logs/eco_kit_route.log $(ECO_DIR)/logs/eco_kit_route.first.log; echo "eco: eco_kit_route again after DRT-1231"; \
 	  $(ECO_ENV) ROUTE_RETRY_LOG=$(ECO_DIR)/logs/eco_kit_route.first.log /usr/bin/time -f "eco: eco_kit_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >/dev/null; }
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >$(ECO_DIR)/logs/eco_kit_route.out; }
 	@cat $(ECO_DIR)/reports/kit_route.txt
 
 # timing fix on the routed ECO's own extraction, and its route
@@ -83,7 +83,7 @@ $(ECO_DIR)/6_kit_fix_repaired.odb: $(ECO_DIR)/stamps/kit_fix.sha
 	  SWAP_RC=$(ECO_KIT_DIR)/setRC.tcl SWAP_OUT=$(ECO_DIR)/6_kit_fix_repaired.odb \
 	  SWAP_REPORT=$(ECO_DIR)/reports/fix_repair.txt SWAP_BANNED=$(ECO_KIT_DIR)/banned_cells.txt FLOW_DIR=$(ECO_DIR) \
 	  /usr/bin/time -f "eco: eco_kit_fix took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix.log flow/scripts/eco_swap.tcl >/dev/null \
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix.log flow/scripts/eco_swap.tcl >$(ECO_DIR)/logs/eco_kit_fix.out \
 	  || { grep -E '^\[ERROR|^Error' $(ECO_DIR)/logs/eco_kit_fix.log | tail -5; exit 1; }
 	@cat $(ECO_DIR)/reports/fix_repair.txt
 
@@ -94,7 +94,7 @@ $(ECO_DIR)/6_kit_fixed.odb: $(ECO_DIR)/stamps/kit_fix_route.sha
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@echo "eco: eco_kit_route (fix) started"
 	$(ECO_ENV) KIT_ROUTE=fix /usr/bin/time -f "eco: eco_kit_route (fix) took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix_route.log flow/scripts/eco_kit_route.tcl >/dev/null \
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_fix_route.log flow/scripts/eco_kit_route.tcl >$(ECO_DIR)/logs/eco_kit_fix_route.out \
 	|| { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/eco_kit_fix_route.log | tail -5; exit 1; }
 	@cat $(ECO_DIR)/reports/fix_route.txt
 

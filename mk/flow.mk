@@ -40,7 +40,8 @@ define flow_openroad
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "flow: $(1) started"
 	$(FLOW_ENV) /usr/bin/time -f "flow: $(1) took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/$(1).log flow/scripts/$(1).tcl >/dev/null
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/$(1).log flow/scripts/$(1).tcl >$(FLOW_DIR)/logs/$(1).out \
+	  || { tail -5 $(FLOW_DIR)/logs/$(1).out; exit 1; }
 endef
 
 .PHONY: $(FLOW_STAGES) flow-check flow-check-faults flow-early flow-clean flow-force
@@ -61,7 +62,7 @@ $(FLOW_SYNTH): $(FLOW_DIR)/stamps/synth.sha
 	@mkdir -p $(FLOW_DIR)/logs
 	@$(FLOW_ORFS) clean_synth >/dev/null
 	/usr/bin/time -o $(FLOW_DIR)/logs/synth.time -f "flow: synth took %e s, %M kB" $(FLOW_ORFS) synth >$(FLOW_DIR)/logs/synth.out 2>&1 || { tail -30 $(FLOW_DIR)/logs/synth.out; exit 1; }
-	$(FLOW_ENV) FLOW_STAGE=synth openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/cells_synth.log flow/scripts/cells.tcl >/dev/null
+	$(FLOW_ENV) FLOW_STAGE=synth openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/cells_synth.log flow/scripts/cells.tcl >$(FLOW_DIR)/logs/cells_synth.out
 	@cat $(FLOW_DIR)/logs/synth.time $(FLOW_DIR)/reports/cells_synth.txt
 
 # floorplan
@@ -94,7 +95,7 @@ $(FLOW_DIR)/stamps/place.sha: $(FLOW_DIR)/4_pdn.odb flow-force
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/stamps/place.sha
 	$(call flow_openroad,place)
 	$(call flow_openroad,timing)
-	$(FLOW_ENV) FLOW_STAGE=place openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/cells_place.log flow/scripts/cells.tcl >/dev/null
+	$(FLOW_ENV) FLOW_STAGE=place openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/cells_place.log flow/scripts/cells.tcl >$(FLOW_DIR)/logs/cells_place.out
 	@cat $(FLOW_DIR)/reports/cells_place.txt $(FLOW_DIR)/reports/timing_summary.txt
 
 # floorplan and scan targets on the placed database

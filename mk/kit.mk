@@ -47,5 +47,5 @@ check-banned: $(KIT_DIR)/summary.txt
 kit-cost: $(KIT_DIR)/summary.txt
 	@mkdir -p $(KIT_COST_DIR)
 	KIT_COST_DB=$(KIT_COST_DB) KIT_DIR=$(KIT_DIR) KIT_COST_DIR=$(KIT_COST_DIR) \
-	  openroad -exit -no_init -threads 2 -log $(KIT_COST_DIR)/kit_cost.log eco/kit_cost.tcl >/dev/null
+	  openroad -exit -no_init -threads 2 -log $(KIT_COST_DIR)/kit_cost.log eco/kit_cost.tcl >$(KIT_COST_DIR)/kit_cost.out
 	@cat $(KIT_COST_DIR)/kit_cost.txt

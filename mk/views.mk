@@ -33,7 +33,7 @@ define views_openroad
 	@echo "views: $(1) started"
 	@FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) $(3) /usr/bin/time -a -o $(VIEWS_DIR)/logs/times.txt \
 	  -f "views: $(1) took %e s, %M kB" openroad -exit -no_init -threads $(VIEWS_THREADS) \
-	  -log $(VIEWS_DIR)/logs/$(1).log flow/scripts/$(2).tcl >/dev/null \
+	  -log $(VIEWS_DIR)/logs/$(1).log flow/scripts/$(2).tcl >$(VIEWS_DIR)/logs/$(1).out \
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 	@tail -1 $(VIEWS_DIR)/logs/times.txt
 endef
