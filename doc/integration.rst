@@ -151,14 +151,13 @@ to ``check/compare_CORNER.tsv``. It fails on a figure that is more than
 ``scripts/check_views_pessimism.tsv`` lists its port with a reason, and on a
 figure that only one side has.
 
-So far the models have been built and checked on the route-stage database
-of run 22 (``build/flow/6_route.odb``, with ``6_route.spef`` read
-for SS, FF and TT alike), and not yet on the final database. There ``make
-views check-views`` compared 852 port figures at each corner, and every model
-figure equalled the block's to 0.001 ps, with ``0 failure(s)``. ``make
-check-views-faults`` caught all five damaged views. The raw models of
-``write_timing_model`` read better than the block at every port of that
-database, by the amounts below, which step 3 removed.
+On run 22's final database, ``make views check-views`` compared 852 port
+figures at each corner, and every model figure equalled the block's (worst
+optimism and pessimism 0.00 ps), with ``0 failure(s)``. ``make
+check-views-faults`` caught all five damaged views. On run 22's route-stage
+database (``6_route.odb`` with ``6_route.spef`` read for every corner), the
+raw models of ``write_timing_model`` read better than the block at every
+port, by the amounts below, which step 3 removed.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +206,9 @@ of ``doc/interface.rst`` counts from the mean arrival of each clock at the
 block's registers, and the budgets assume that your ``clk_pix`` tree reaches
 the neighbours' pixel registers near 340 ps at SS, as the requirements give.
 
-The arrivals below are those of run 20's final database (``reports/final.txt``
-and ``make check-clock-final`` in its ``make signoff``), which is the block
-after its timing ECO, as signed off; run 18 gave the same figures.
+The arrivals below are those of run 22's final database (``reports/final.txt``
+and ``make check-clock-final``), which is the block after its timing ECO, as
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -219,16 +218,16 @@ after its timing ECO, as signed off; run 18 gave the same figures.
      - Port registers from the mean (ps)
      - Offset in the budgets (ps)
    * - SS
-     - 295.9
-     - 14.9 (``u_pix_reset.u_sync.q``, early)
+     - 295.7
+     - 13.1 (``u_pix_reset.u_sync.q``, early)
      - 60
    * - TT
-     - 229.0
-     - 17.4 (``u_pix_in.port_beat[12]``, late)
+     - 228.7
+     - 13.1 (``u_pix_reset.u_sync.q``, early)
      - 46
    * - FF
-     - 191.9
-     - 22.7 (``u_pix_in.port_beat[12]``, late)
+     - 191.6
+     - 13.7 (``u_pix_reset.u_sync.q``, early)
      - 40
 
 Balance your tree to the block's ``clk_pix`` pin so that the neighbours'
@@ -294,9 +293,9 @@ bumps assumed as follows, and this rule must hold in the chip:
 
 The pitch is that of a fine-pitch bump array, and the pad is a usual size for
 it. ``scripts/bump_sources.tcl`` turns the rule into sign-off's feed points.
-On the workload at TT the block took 192.4 mW in run 20's sign-off. Its
-worst static drop there is 1.46% on ``VDD`` and 1.47% on ``VSS``, against the
-3% that the chip's budget gives the block.
+On the workload at TT the block took 192.5 mW in run 22's sign-off. Its
+worst static drop there is 1.53% (10.7 mV), against the 3% that the chip's
+budget gives the block.
 
 Kit-update ECO
 --------------

@@ -216,3 +216,25 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      - 0
      - 14,291 (97,662 cells)
+   * - `22 <r22_macro_pin_drivers.rst>`_
+     - ``b4e508c`` to placement, ``9664153`` tree and route, ``70f2e6f``
+       from the ECO, empty ``build/``
+     - rebuild with a driver at each macro clock pin, timing ECO with 135
+       hold buffers and two clock edits; ``signoff/dms.toml`` at
+       ``7abc5bb``: SIGNOFF PASS
+     - +1.4
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 14,017 (96,212 cells)
+   * - `23 <r23_kit_eco_run22.rst>`_
+     - ``7abc5bb``, on run 22's final database
+     - kit-update ECO, route clean on its first try, 18 flavour swaps;
+       ``signoff/dms_eco.toml`` at ``ba138f6``: SIGNOFF PASS
+     - +0.1
+     - 0.0
+     - +2.8 (FF)
+     -
+     - 0
+     - 14,305 (97,821 cells)

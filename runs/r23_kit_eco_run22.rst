@@ -106,3 +106,82 @@ Run 22's worst setup path lies in the colour matrix's product, between
 registers and away from the macros. The timing ECO and the swap stage
 repair setup only up to 0 ps, so the margin above that follows the route,
 and no stage holds it. The 5 ps were not traced further.
+
+Sign-off and own checks
+-----------------------
+
+``make eco-kit-signoff ECO_THREADS=11 ECO_SIGNOFF_ARGS=--record`` at
+``ba138f6`` (``signoff run signoff/dms_eco.toml -D eco=build/eco -j 11
+--record``) took 2,075 s::
+
+    SIGNOFF PASS dms_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``[frozen]`` passed 6 of 6 items (0 changes of ports, pins, pin order,
+outline and placement, with 4,507 changes that ``[frozen].except`` allows).
+Setup is +0.1 ps at SS; hold +2.8 ps at FF, +11.4 ps at SS and +9.9 ps at TT,
+the same in both modes. Power is 193.9 mW, IR drop 1.57% (11.0 mV),
+clock-pin slew at TT at most 52.0 ps, port skew 31.8 ps, 0 DRC and 0 router
+violations. The run wrote its figures to ``runs/signoff.csv``.
+
+The worst path of each check (``python3 scripts/worst_paths.py
+build/signoff/dms_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Check
+     - Slack (ps)
+     - Start, end
+     - Cause
+   * - func, SS
+     - setup
+     - +0.1
+     - ``u_luma_store.luma_window.window[128]`` to
+       ``u_luma_nr.tap_row[2].tap_column[1].tap.tap_index[1]``
+     - the luma filter's tap weight from the window, at the swap stage's
+       0 ps target
+   * - func and shift, SS
+     - hold
+     - +11.4
+     - ``u_diff_store.ring.macros[3].planes[0].memory.wdata_launch[38]`` to
+       ``...wdata_launch[36]``
+     - scan hop between falling-edge launch flops of one macro
+   * - func, FF and TT
+     - setup
+     - +182.4, +118.4
+     - ``u_chroma_store.ring.macros[0].planes[0].memory.wdata_launch[53]``
+       to ``u_chroma_store.ring.macros[1].planes[0].memory.macro``
+     - half-cycle write data into a macro
+   * - func and shift, FF
+     - hold
+     - +2.8
+     - ``u_raw_store.macros[3].memory.rdata[21]`` to
+       ``u_raw_store.macros[3].rb_word_held[21]``
+     - short path behind the macro's read register
+   * - func and shift, TT
+     - hold
+     - +9.9
+     - ``u_diff_store.dv_window.early[84]`` to
+       ``u_diff_store.dv_window.window[152]``
+     - window shift between neighbouring registers
+   * - shift, SS, FF and TT
+     - setup
+     - +1,762.0, +1,832.3, +1,802.9
+     - ``scan_in[1]`` to ``u_raw_store.macros[3].memory.addr_launch[5]``
+     - scan input, on the shift clock's period
+
+Own checks on ``build/eco``, all passing:
+
+- ``make eco-kit-clock``: SS insertion 331.3 ps against 350, skew 55.2 ps
+  (SS) and 41.8 ps (FF) against 80, port registers 14.7 ps (SS), 14.9 ps
+  (FF) and 14.5 ps (TT) against 30 (target 15), clock-pin slew at TT at
+  most 52.0 ps over 15,863 pins, the slowest macro pin 28.0 ps; 3 corners,
+  0 failed.
+- ``make check-vt``: SLVT 11.4%, no SLVT flop.
+- ``make check-scan SCAN_DB=build/eco/6_final.odb``: 12 of 12 chains shift.
+- ``make check-fourstate-netlist`` on ``build/eco/6_final.v``: 3
+  sequences, 0 failed.
+- ``make eco-views``: every view read back, and every port of the three
+  models equal to the ECO's own timing (852 figures a corner, worst
+  optimism and pessimism 0.00 ps), ``0 failure(s)``.

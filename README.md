@@ -11,82 +11,76 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout of run 20" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 22" width="640">
 
-The picture is run 20's final database (`scripts/layout_picture.py`): the 24
+The picture is run 22's final database (`scripts/layout_picture.py`): the 24
 macros by store, logic, flops, clock cells and the clock routes.
 
-**Both levels are signed off, and release 1.0 is made.** One `make signoff`
-on a clean checkout of commit `7a52070` ran the block and its kit-update ECO
-and gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen, antenna,
-rebuilt, levels, faults, record: this run writes the record) and `SIGNOFF
-PASS dms_eco: 30 passed` (not applicable: antenna, rebuilt, levels, faults;
-its record compared 21 of 21 figures with run 21's first sign-off). Every
-own check of that run passed on both final layouts: the clock tree (inside the limits
-less the kit update's cost for the block, inside 350 ps and 80 ps for the
-ECO), port registers inside 30 ps, the SLVT share, scan shift through 12 of
-12 chains, the four-state reset, the floorplan check, the banned-cell count
-and the views' read-back. On the same layouts, `signoff run --release`
-passed on both configurations (the ECO's at `7a52070`, the block's at
-`4eadc73`, which adds only a run record): `SIGNOFF PASS dms: 29 passed` and
-`SIGNOFF PASS dms_eco: 30 passed`, each record comparing 21 of 21 figures.
-`signoff/pending` is empty.
+**Release 1.0 (commit `7a52070`, runs 20 and 21) is the current release.
+Release 1.1 is not made yet.** Its layouts are built and signed off, but not
+yet by one `make signoff` from an empty `build/` at one commit.
 
-That `make signoff` found every stage of both levels current by its content
-stamps and rebuilt nothing. Its layouts are run 20, the block
-(`runs/r20_clean_rebuild_held_route.rst`), and run 21, the kit-update ECO on
-run 20's final database (`runs/r21_kit_eco_run20.rst`). Run 20 was built
-with `make FLOW_THREADS=14 gds` from an empty `build/` at commit `3e28f85`
-through the route and `5efe1c5` from the timing ECO on. Run 21 was built
-with `make eco-kit eco-gds` at `2cdd283`; its route stopped once on a pin
-without access point (DRT-1231) after 2.5 hours at 8 threads, and the make
-rule's retry was run by hand at 14 threads. `make signoff` from an empty
-folder takes more than eight hours (about 5 h 20 min for the block at 14
-threads, 2 h for the ECO, and the sign-offs), and it has not run from an
-empty folder to its end without a break.
+- Run 22 is the block rebuilt with a driver at each macro clock pin
+  ([record](runs/r22_macro_pin_drivers.rst)). `signoff run signoff/dms.toml
+  -j 5 --record` at `7abc5bb` gave `SIGNOFF PASS dms: 28 passed` (not
+  applicable: frozen, antenna, rebuilt, levels, faults, record: this run
+  writes the record), and every own check passed on its final database.
+- Run 23 is the kit-update ECO on run 22's final database
+  ([record](runs/r23_kit_eco_run22.rst)). `signoff run signoff/dms_eco.toml
+  -D eco=build/eco -j 11 --record` at `ba138f6` gave `SIGNOFF PASS dms_eco:
+  29 passed` (not applicable: antenna, rebuilt, levels, faults, record),
+  with `[frozen]` finding 0 changes, and every own check passed on its final
+  database.
+- The hand-off timing models of both levels now equal each level's own
+  signed-off timing at every port and corner (`make check-views`, 0.00 ps
+  of optimism and of pessimism on runs 22 and 23), and `doc/integration.rst` says
+  what they carry and what the top must add.
 
-Run 20 repeats the figures of run 18, the block first signed off: setup
-+6.4 ps at SS, hold +4.0 ps at FF, +5.0 ps at SS and +7.2 ps at TT, SS
-insertion at most 323.4 ps, skew 54.3 ps at SS and 48.0 ps at FF, 96,058
-cells. Its timing ECO takes a delay buffer out ahead of the late pixel-input
-port registers, repairs hold with 76 buffers and setup by sizing and swaps,
-and routes only its 208 open nets with the kept nets held as special nets.
-
-Run 21 leaves no banned cell (0 of 97,686 cells), and `[frozen]` finds 0
-changes of ports, pins, pin order, outline and placement. On the derived
-extraction rules, setup is +0.4 ps at SS and hold +1.5 ps at FF; the kit
-update used the whole setup margin that the plan kept for it.
+Run 22 was built from an empty `build/` on a new machine by separate make
+calls: `make stitch`, `make cts`, `make route`, `make gds pictures`, and,
+after its timing ECO route ended clean but its session exited with no
+message in the report step, `make -o build/flow/6_eco.odb gds pictures`.
+Run 23 was built with `make eco-kit eco-gds ECO_THREADS=10`. The two
+sign-offs and the own checks ran as separate commands with the arguments
+of `make signoff`. `make signoff` from an empty folder at one commit, with
+its verdicts, is still to run.
 
 ## Targets and results
 
-The figures come from `make signoff` at commit `7a52070` on run 20 (the
-block: `signoff run signoff/dms.toml -j 6 --record`, then the own checks)
-and run 21 (the kit-update ECO: `signoff run signoff/dms_eco.toml -j 8`,
-then its own checks). Sign-off's figures equal those of each run's first
-sign-off at `2cdd283`: the block's run wrote the same rows to
-`runs/signoff.csv`, and the ECO's compared equal with its rows.
+The block's figures come from run 22: `signoff run signoff/dms.toml -j 5
+--record` at `7abc5bb` and the own checks on its final database. The ECO's
+come from run 23: `signoff run signoff/dms_eco.toml -D eco=build/eco -j 11
+--record` at `ba138f6` and the own checks on `build/eco`. Both runs wrote
+their figures to `runs/signoff.csv`.
 
-| Target | Limit | Block, run 20 | Kit-update ECO, run 21 | Source |
+| Target | Limit | Block, run 22 | Kit-update ECO, run 23 | Source |
 |---|---|---|---|---|
-| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench, run 20 |
-| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench, run 20 |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,283 after synthesis at 13 taps, 96,058 routed | 97,662 | [run 1](runs/r01_synthesis_luma_taps.rst), [run 20](runs/r20_clean_rebuild_held_route.rst), [run 21](runs/r21_kit_eco_run20.rst) |
-| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held: `[frozen]` finds 0 changes | `check_floorplan.py`; sign-off's frozen check, run 21 |
-| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | no RTL change; 100% and 100% | sign-off's coverage check, runs 20 and 21 |
-| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | no RTL change; 96.7% and 95% | sign-off's mutant check, runs 20 and 21 |
-| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.4%, no SLVT flop | `check_vt.py` on the final netlists, runs 20 and 21 |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | 323.4 ps (mean 296.0 ps), inside 339.2 ps, the limit less the kit update's 10.8 ps | 331.8 ps (mean 303.9 ps) | `check_clock.sh` with the final parasitics, runs 20 and 21 |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.3 ps at SS, 48.0 ps at FF | 54.7 ps at SS, 52.8 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 14.9 ps at SS, 17.4 ps at TT, **22.7 ps at FF (target missed)** | 16.6 ps at SS, **27.5 ps at FF (target missed)** | same, run 20; TT from `reports/final.txt` |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks, runs 20 and 21 |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +6.4 ps at SS; hold +4.0 ps at FF, +5.0 ps at SS, +7.2 ps at TT | setup +0.4 ps at SS; hold +1.5 ps at FF, +10.8 ps at SS, +8.6 ps at TT (derived extraction rules) | sign-off's slack check, runs 20 and 21 (36 of 36 each) |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off's electrical check, runs 20 and 21 |
-| Clock-pin slew at TT | 60 ps | at most 47.1 ps, no pin over | at most 50.1 ps, no pin over | sign-off's clocks check, runs 20 and 21 |
-| Static IR drop | 3% a rail | 1.46% on `VDD`, 1.47% on `VSS`, with the bump rule of `doc/integration.rst` | 1.51% on `VDD`, 1.47% on `VSS` | sign-off's ir check, runs 20 and 21 |
-| Power on the workload at TT | | 192.4 mW (sign-off's `power_mw`) | 193.7 mW | sign-off's power check, runs 20 and 21 |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database, runs 20 and 21 |
-| Four-state reset | no control output unknown after reset | pass on RTL and on the final netlist | pass on the final netlist | `four_state.sh`, runs 20 and 21 |
-| Banned cells after the kit update | 0 | | 0 of 97,686 cells | `check_banned.py`, run 21 |
+| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench |
+| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,259 standard cells after synthesis at 13 taps (86,283 instances with the 24 macros); 96,212 placed and routed, without taps and fill | 97,821 standard cells, without taps and fill (97,845 netlist instances with the macros) | [run 1](runs/r01_synthesis_luma_taps.rst), sign-off's `synth_cells` and `placed_cells`, `reports/final.txt` |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held: `[frozen]` finds 0 changes | `check_floorplan.py`; sign-off's frozen check |
+| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | no RTL change | sign-off's coverage check |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | no RTL change | sign-off's mutant check |
+| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.4%, no SLVT flop | `check_vt.py` on the final netlists |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | **323.3 ps (target missed)**, mean 295.7 ps, inside 339.2 ps, the limit less the kit update's 10.8 ps | **331.3 ps (target missed)**, mean 303.5 ps | `check_clock.sh` with the final parasitics |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.4 ps at SS, 40.6 ps at FF | 55.2 ps at SS, 41.8 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 13.1 ps at SS, 13.7 ps at FF, 13.1 ps at TT | 14.7 ps at SS, 14.9 ps at FF, 14.5 ps at TT | same |
+| Clock-pin slew at TT, every register, clock gate and macro | 60 ps | at most 46.6 ps over 15,863 pins; macro clock pins at most 27.9 ps | at most 52.0 ps over 15,863 pins; macro clock pins at most 28.0 ps | same, at TT; sign-off's clocks check judges the register pins alone |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +1.4 ps at SS; hold +4.0 ps at FF, +8.6 ps at SS, +7.5 ps at TT | setup +0.1 ps at SS; hold +2.8 ps at FF, +11.4 ps at SS, +9.9 ps at TT | sign-off's slack check (36 of 36) |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off's electrical check |
+| Static IR drop | 3% a rail | 1.53% (10.7 mV), with the bump rule of `doc/integration.rst` | 1.57% (11.0 mV) | sign-off's ir check |
+| Power on the workload at TT | | 192.5 mW (sign-off's `power_mw`) | 193.9 mW | sign-off's power check |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | pass on the final netlist | `four_state.sh` |
+| Timing models against the block's own timing | no figure optimistic by more than 0.5 ps | 0.00 ps at SS, FF and TT (852 figures each) | 0.00 ps at SS, FF and TT (852 figures each) | `make check-views` |
+| Banned cells after the kit update | 0 | | 0 of 97,845 netlist instances | `check_banned.py` |
+
+The worst setup path of the block is `u_csc.sample[14]` to
+`u_csc.low_product[141]` at SS (+1.4 ps), the carry chain of the colour
+matrix's product. The worst setup path of the kit-update ECO is `u_luma_store.luma_window.window[128]` to `u_luma_nr.tap_row[2].tap_column[1].tap.tap_index[1]` at SS (+0.1 ps), the luma filter's tap weight, which the ECO's swaps mended only to 0 ps. Each run record lists the worst setup and
+hold path of every mode and corner, from `scripts/worst_paths.py` on the
+sign-off run's reports.
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
 estimates. The kit has a typical Liberty view of the macro only, which serves
@@ -106,46 +100,49 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Layout items still open, with their records:
+Layout items still open, with their records. The first three stand in
+`signoff/pending` under keys of the project's own.
 
-- The port registers stand 22.7 ps from the register mean at FF in runs 18
-  and 20, inside the 30 ps limit and over the plan's 15 ps target. The tree
-  stage balances its leaves on an M5 estimate of the clock wires, and most
-  routed clock segments lie on M2 to M4; the ECO's clock edit took the worst
-  leaf from 32.5 ps to 22.7 ps.
-- The clock tree's SS insertion is at most 323.4 ps, inside the 350 ps limit
-  and over the plan's 300 ps target.
-- The kit-update ECO (run 21) keeps 0.4 ps of setup at SS and 1.5 ps of
-  hold at FF at sign-off, and its port registers stand 27.5 ps from the mean
-  at FF, over the 15 ps target. Its route on the kept wires stopped once on
-  DRT-1231 at a kept net after 2.5 hours at 8 threads; the retry unrouted
-  that flop's nets and routed clean in 88 minutes at 14 threads.
+- The clock tree's SS insertion is at most 323.3 ps on the block (run 22)
+  and 331.3 ps on the ECO (run 23), inside the 350 ps limit and
+  over the plan's 300 ps target.
+- The kit-update ECO keeps +0.1 ps of setup at SS (run 23), where the plan
+  kept 30 ps for the kit update (design review R3). The update costs about
+  13 ps and its route about 23 ps, which 18 flavour swaps recover; the block
+  itself keeps +1.4 ps (run 22), 5 ps less than run 20, on a path of the
+  colour matrix's product, and that difference was not traced further.
+- Release 1.1 needs one `make signoff` from an empty `build/` at one commit,
+  with a stop and a restart mid-way. It has not run. Run 22's stages ran by
+  make, in separate calls across commits that left their inputs unchanged, and
+  its timing ECO route ended clean but exited with no message in its report
+  step. Make now keeps each session's output in a `.out` log and deletes a
+  failed stage's output, so that a restart runs that stage again.
+- Stage times of run 22 on this machine, at 14 threads and under other load
+  (see its record): 8,025 s (2 h 14 min) from synthesis to the GDS, 1,770 s
+  of it the timing ECO's route retry and 3,188 s the detailed route. The block's
+  sign-off took 3,093 s beside the kit-update ECO, which took 4,785 s at 10
+  threads (3,619 s of it its route, clean on the first try), and the ECO's
+  sign-off took 2,075 s. Summed, a `make signoff` would take about 4.5 hours
+  on this machine; no single run has measured it.
 - The detailed router sweeps the whole block in each of its first
-  iterations on an incremental route. The timing ECO's route holds the kept
-  nets as special nets (`ECO_ROUTE=held`, `flow/scripts/route_kept.tcl`),
-  which keeps their wires exactly, but in run 20 its first two passes still
-  swept the whole block at 32 minutes each (14 threads), so the route of 208
-  nets took 73 minutes. The kit-update ECO's route runs with every net a
-  signal net, since its edits touch cells all over the block, and takes
-  about 2.5 hours at 8 threads.
-- `make signoff` has not run end to end from an empty build folder without
-  a break: it takes more than eight hours. Run 20 was built by make from an
-  empty folder, run 21 by make with its route's retry run by hand, and the
-  `make signoff` at `7a52070` that signed both off found them current.
-  Since that run, `make signoff` builds the block and the ECO at 14
-  threads, the counts of runs 20 and 21, and builds the ECO before the
-  sign-offs instead of beside the block's. This order has not run end to
-  end. The ECO's stages up to its route gave the same database at 14
-  threads as at 8 (`6_kit_repaired.odb`, equal SHA-256); its route at 14
-  threads from that database, without the retry, has not run.
-- Global placement at 8 threads does not repeat exactly: from identical
-  floorplan, scan and grid databases, run 15's placement ended at an HPWL of
-  482,147.8 um and a clean-checkout build of commit `e2a618d` at
-  482,148.7 um. Run 20, at 14 threads, ended at 482,149.1 um and gave run
-  18's final figures.
-- The timing models drop `set_driving_cell` (see `doc/integration.rst`), and
-  with an ideal input edge the block's own hold slack at `s_axis_tvalid` is
-  -7.6 ps at SS; with the SDC's BUFx4 driver sign-off reads +5.0 ps.
+  iterations on an incremental route. `ECO_ROUTE=window`
+  (`flow/scripts/route_window.tcl`) limits the route to the box of the open
+  nets, and cut the first iterations 3 to 8 times on test designs, but run
+  22's timing ECO opened nets over 74.5% of the die, so it is not the
+  default and has not run on the block.
+- The global-route stage's hold repair ended at +6.0 ps on its own estimate
+  in run 22, but the parasitics after its incremental route read -8.9 ps at
+  FF, which the timing ECO closed with 135 hold buffers (76 in run 20).
+- Global placement does not repeat exactly across machines or thread
+  counts: run 22 ended at an HPWL of 482,147.9 um, run 20 at 482,149.1 um,
+  both at 14 threads.
+- The timing models are exact at the SDC's boundary (a `BUFx4_ASAP7_75t_L`
+  on every input, 10 fF on every output). Other loads and input slews, and a
+  slower edge at `clk_pix` or `clk_cfg`, are not checked against the block
+  (see `doc/integration.rst`). The model writer and `make check-views` take
+  the block's port figures with the same script (`views_ports.tcl`); three
+  SS figures were compared with `report_checks` on the block and the model
+  and agreed to 0.001 ps.
 
 The sign-off mutant draw of the bench leaves two survivors, and the bench has
 one window that it cannot judge. Each is listed here with the work done on it.
@@ -174,12 +171,58 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
+### Release 1.1 (not made)
+
+Release 1.1 will be made from one `make signoff` from an empty `build/` at
+one commit. That run has not happened, so no commit is named here. The
+changes since release 1.0 so far, with the runs that show them:
+
+- Each macro's clock pin is driven by a BUFx6f just outside its halo, fed
+  from the macro's buffer by its leaf, so the 24 macro clock pins reach at
+  most 27.9 ps of slew at TT (run 22; 127.6 ps in run 21, 8 pins over
+  60 ps). `scripts/check_clock.sh` now judges the TT slew of every clock
+  pin, the macros included, and fails on a planted slow macro clock pin.
+- The port registers meet the plan's 15 ps target at SS and FF on both
+  levels: 13.1 and 13.7 ps on the block (run 22; 22.7 ps at FF in run 20)
+  and 14.7 and 14.9 ps on the kit-update ECO (run 23; 27.5 ps in run 21).
+- The Liberty models equal each level's own signed-off timing at every port
+  and corner, with the derates, both clock-to-output arcs (a second, early
+  model per corner) and the data ports' driver in. `make check-views`
+  compares every port with the block and fails on an optimistic model.
+- `make signoff` runs the block's sign-off beside the kit-update ECO and the
+  ECO's sign-off beside the own checks, and the ECO's sign-off records its
+  figures.
+- CI runs sign-off's source checks, the unit benches and the flow through
+  placement side by side: 718 s and 778 s on a machine loaded by a layout
+  run, against 1,013 s and 1,063 s before, with 17 of 17 checks passing.
+  On a clean clone of `ba138f6`, beside the ECO's sign-off at 11 threads,
+  it took 1,388 s, over the 20 minutes that CI aims at; the flow through
+  placement is its longest part.
+- A failed stage leaves no output, so that a restarted make runs it again,
+  and each OpenROAD session's own output is kept in a `.out` log.
+- `ECO_ROUTE=window` can route an ECO inside the box of its open nets.
+
+### Release 1.0
+
 Release 1.0 is made at commit `7a52070`, whose `make signoff` signed off
 both levels on runs 20 and 21; `signoff run --release` passed on both
 configurations on the same layouts (`SIGNOFF PASS dms: 29 passed`,
-`SIGNOFF PASS dms_eco: 30 passed`). The figures above are from that run:
-run 20 for the block, run 21 for the kit-update ECO. They differ
-from the last release candidate (run 12, `dd478a1` RTL) as follows.
+`SIGNOFF PASS dms_eco: 30 passed`). Its figures are in the runs table and in
+the records of runs 20 and 21. Two of its figures need a correction:
+
+- The standard-cell count after synthesis was given as 86,283. That count
+  takes in the 24 macros; sign-off's `synth_cells` is 86,259 standard cells.
+  The 96,058 (run 20) and 97,662 (run 21) routed cells are standard cells
+  without taps and fill; `check_banned.py` counted 97,686 netlist instances
+  in run 21, the macros included.
+- The clock-pin slew row (at most 47.1 ps and 50.1 ps at TT) and the note
+  that no clock pin was over 60 ps at TT covered the register clock pins
+  only, which sign-off's clocks check judges. The 24 macro clock pins
+  reached 127.6 ps at TT and 131.9 ps at SS in run 21 (8 and 43 pins over
+  60 ps), which release 1.1 fixes.
+
+Release 1.0 differs from the last release candidate (run 12, `dd478a1` RTL)
+as follows.
 
 - The timing ECO routes only the nets it opens, on the kept wires of the
   others, and times on the route stage's SPEF instead of extracting in the
@@ -204,7 +247,7 @@ from the last release candidate (run 12, `dd478a1` RTL) as follows.
 - The clock tree is built against clock-wire values fitted to routed trees:
   SS insertion at most 323.4 ps (331.0 ps) and skew 54.3 ps (79.9 ps), with
   room for the kit update's measured 10.8 ps. Split clock nets are halved
-  across their box, and no clock pin is over 60 ps at TT (45 in run 12).
+  across their box, and no register clock pin is over 60 ps at TT (45 in run 12).
 - Slew and capacitance are repaired with 10% in hand in the tree stage and
   again on global-route parasitics, with hold: no slew or capacitance miss is
   left (2,671 and 16 in run 12), and hold misses at FF fell from 240 endpoints
@@ -242,10 +285,10 @@ Python 3.
 | `make sim` | the testbench on the RTL, all 12 runs (`make sim RUN=workload` for one) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make stitch cts groute route eco eco_swap final gds` | scan chains, clock trees, global and detailed routing, the timing ECO on the routed database and its route on the kept wires, threshold-flavour swaps for the last misses, the final views and the GDS |
-| `make views` | the block's hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode, pin table); `make check-views` reads them back as a top would |
+| `make views` | the block's hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS, FF and TT, late and early, netlist, SPEF, SDC of each mode, pin table); `make check-views` reads them back as a top would and compares every port of the models with the block's own timing |
 | `make kit` | the updated kit derived from the installed one into `build/kit/` (layer RC, extraction rules, banned cells) |
 | `make eco-kit` | the kit-update ECO on the block's final database into `build/eco/`, then the banned-cell count on its netlist; `make eco-kit-signoff` and `make eco-views` follow it |
-| `make signoff` | the whole rebuild to the GDS at 14 threads, the kit-update ECO on its final database at 14 threads, then `signoff run signoff/dms.toml` in full with `signoff/dms_eco.toml` beside it, the own checks and the views of both (`scripts/run_checks.sh signoff`); it runs outside CI and takes more than eight hours from an empty `build/` |
+| `make signoff` | the whole rebuild to the GDS at 14 threads, then `signoff run signoff/dms.toml` in full beside the kit-update ECO on the final database, then `signoff/dms_eco.toml` beside the own checks and the views of both (`scripts/run_checks.sh signoff`); it runs outside CI, and a restart takes it on from the last stage whose inputs are unchanged |
 
 Build outputs go to `build/`, which is never committed. A stage reruns only when
 the content of its inputs changes.
