@@ -182,9 +182,14 @@ Own checks on the final database
   check-scan-faults``: every scan fault caught.
 - ``make check-fourstate-netlist`` on ``6_final.v``: 3 sequences, 0 failed.
 - ``make views check-views``: every view read back, and every port of the
-  three models equal to the block's own timing (852 figures a corner, worst
-  optimism and pessimism 0.00 ps), ``0 failure(s)``; ``make
-  check-views-faults``: every damaged view caught.
+  three models equal to the block's own timing, ``0 failure(s)``; ``make
+  check-views-faults``: every damaged view caught. The comparison of each
+  corner, in ps::
+
+    corner   figures  worst optimism                                        worst pessimism
+    slow         852  m_axis_tvalid late rise (clk_pix ^, late model) +0.00   cfg_rdata[0] early rise (clk_cfg ^, early model) 0.00
+    fast         852  m_axis_tdata[8] early fall (clk_pix ^, early model) +0.00  m_axis_tdata[15] early fall (clk_pix ^, early model) 0.00
+    typical      852  scan_out[9] early fall (clk_pix ^, early model) +0.00   m_axis_tdata[12] early rise (clk_pix ^, early model) 0.00
 
 Sign-off
 --------

@@ -183,5 +183,10 @@ Own checks on ``build/eco``, all passing:
 - ``make check-fourstate-netlist`` on ``build/eco/6_final.v``: 3
   sequences, 0 failed.
 - ``make eco-views``: every view read back, and every port of the three
-  models equal to the ECO's own timing (852 figures a corner, worst
-  optimism and pessimism 0.00 ps), ``0 failure(s)``.
+  models equal to the ECO's own timing, ``0 failure(s)``. The comparison
+  of each corner, in ps::
+
+    corner   figures  worst optimism                                        worst pessimism
+    slow         852  m_axis_tdata[28] late rise (clk_pix ^, late model) +0.00  cfg_rdata[18] late rise (clk_cfg ^, late model) 0.00
+    fast         852  m_axis_tdata[10] early fall (clk_pix ^, early model) +0.00  m_axis_tdata[4] early rise (clk_pix ^, early model) 0.00
+    typical      852  scan_out[0] early rise (clk_pix ^, early model) +0.00   m_axis_tdata[17] early rise (clk_pix ^, early model) 0.00
