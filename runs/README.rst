@@ -238,3 +238,13 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      -
      - 0
      - 14,305 (97,821 cells)
+   * - `24 <r24_make_signoff_restart.rst>`_
+     - ``1549b0b``, empty ``build/``
+     - ``make signoff``, stopped in the tree stage and restarted; it took
+       the run on from the tree stage; not ended
+     -
+     -
+     -
+     -
+     -
+     -

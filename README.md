@@ -112,7 +112,11 @@ Layout items still open, with their records. The first three stand in
   itself keeps +1.4 ps (run 22), 5 ps less than run 20, on a path of the
   colour matrix's product, and that difference was not traced further.
 - Release 1.1 needs one `make signoff` from an empty `build/` at one commit,
-  with a stop and a restart mid-way. It has not run. Run 22's stages ran by
+  with a stop and a restart mid-way. Run 24 is that run at `1549b0b`: it
+  was stopped in the tree stage and restarted, and took the run on from
+  the tree stage with the placed and stitched databases unchanged
+  ([record](runs/r24_make_signoff_restart.rst)), but it had not ended when
+  this was written, so it has no verdict. Run 22's stages ran by
   make, in separate calls across commits that left their inputs unchanged, and
   its timing ECO route ended clean but exited with no message in its report
   step. Make now keeps each session's output in a `.out` log and deletes a
