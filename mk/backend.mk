@@ -10,7 +10,7 @@ BACKEND_CORNERS = flow/scripts/corners.tcl flow/scripts/clocks.tcl flow/dms.sdc 
 
 .PHONY: $(BACKEND_STAGES) pictures stages
 .PRECIOUS: %/6_stitch.odb %/6_cts.odb %/6_groute.odb %/6_route.odb %/6_eco_repaired.odb %/6_eco.odb %/6_eco_swap.odb %/6_final.odb %/6_final.gds \
-	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/eco_route.sha %/stamps/eco_swap.sha %/stamps/final.sha %/stamps/gds.sha
+	%/stamps/stitch.sha %/stamps/cts.sha %/stamps/groute.sha %/stamps/route.sha %/stamps/eco.sha %/stamps/eco_route.sha %/stamps/eco_report.sha %/reports/eco.txt %/stamps/eco_swap.sha %/stamps/final.sha %/stamps/gds.sha
 
 stitch: $$(FLOW_DIR)/6_stitch.odb
 cts: $$(FLOW_DIR)/6_cts.odb
@@ -89,10 +89,19 @@ export ECO_ROUTE
 	  mv $*/logs/eco_route.log $*/logs/eco_route.first.log; echo "flow: eco_route again after DRT-1231"; \
 	  $(FLOW_ENV) ROUTE_RETRY_LOG=$*/logs/eco_route.first.log /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >$*/logs/eco_route.out; }
-	@cat $*/reports/eco.txt
+	@cat $*/reports/eco_route.txt
+
+# timing of the routed ECO, in a session of its own, so that a failed report
+# leaves the routed database in place
+%/stamps/eco_report.sha: %/6_eco.odb flow-force
+	$(call flow_stamp,$*/6_eco.odb $*/6_eco.spef $*/reports/eco_repair.txt $*/reports/eco_route.txt flow/scripts/eco_report.tcl $(BACKEND_CORNERS))
+
+%/reports/eco.txt: %/stamps/eco_report.sha
+	$(call flow_openroad,eco_report)
+	@cat $@
 
 # last misses by threshold-flavour swaps on the routed ECO, which change no wire
-%/stamps/eco_swap.sha: %/6_eco.odb flow-force
+%/stamps/eco_swap.sha: %/6_eco.odb %/reports/eco.txt flow-force
 	$(call flow_stamp,$*/6_eco.odb $*/6_eco.spef flow/scripts/eco_swap.tcl $(BACKEND_CORNERS),$(FLOW_DONT_USE))
 
 %/6_eco_swap.odb: %/stamps/eco_swap.sha

@@ -98,34 +98,14 @@ if {$violations > 0 || $unrouted > 0} {
 }
 write_db $::env(FLOW_DIR)/6_eco.odb
 
-# time the result on fresh parasitics
-# As in the ECO and swap stages, the SPEF is read before the constraints and
-# again after them, since OpenSTA times a load set after it wrongly until
-# then. Read after the constraints alone, run 18's report gave hold -1.5 ps
-# at FF where the swap stage read +4.0 ps on the same database and SPEF.
+# extract the parasitics and note what the route did
+# The timing report runs in a session of its own (eco_report.tcl). In run 22,
+# this session exited with status 1 between opening eco.txt and its first
+# report, after the route's retry, while the same reports in a fresh session
+# on the written database and SPEF ran; the cause was not found.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_eco.spef
-source $platform/setRC.tcl
-foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
-}
-set ::clock_tree_built 1
-read_sdc flow/dms.sdc
-set_propagated_clock [all_clocks]
-foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $::env(FLOW_DIR)/6_eco.spef
-}
-set repair [read [open $reports/eco_repair.txt]]
-set report [open $reports/eco.txt w]
-puts -nonewline $report $repair
-puts $report "after routing, extracted parasitics"
-puts $report [format "setup WNS at SS (ps)  %8.1f" [worst_slack -corner slow -max]]
-puts $report [format "setup TNS at SS (ps)  %8.1f" [total_negative_slack -corner slow -max]]
-puts $report [format "hold WNS at FF (ps)   %8.1f" [worst_slack -corner fast -min]]
-puts $report [format "hold TNS at FF (ps)   %8.1f" [total_negative_slack -corner fast -min]]
-puts $report [format "hold WNS at SS (ps)   %8.1f" [worst_slack -corner slow -min]]
-puts $report "nets routed $open_nets, router violations $violations, antenna violations $antennas"
-puts $report [format "run time %d s" [expr {[clock seconds] - $started}]]
-close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/eco_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_hold.txt
+set summary [open $reports/eco_route.txt w]
+puts $summary "nets routed $open_nets, router violations $violations, antenna violations $antennas"
+puts $summary [format "run time %d s" [expr {[clock seconds] - $started}]]
+close $summary
