@@ -241,7 +241,8 @@ area without taps. Overflow and DRC count stay empty until a run routes.
    * - `24 <r24_make_signoff_restart.rst>`_
      - ``1549b0b``, empty ``build/``
      - ``make signoff``, stopped in the tree stage and restarted; it took
-       the run on from the tree stage; not ended
+       the run on from the tree stage, repeated run 22's global route, and
+       was lost with its machine in the detailed route; no verdict
      -
      -
      -

@@ -28,5 +28,28 @@ started``. The placed and stitched databases kept their SHA-256 across the
 stop and the restart (``sha256sum -c`` on ``5_place.odb`` and
 ``6_stitch.odb``: OK).
 
-The run had not ended when this record was written, so it gives no verdict
-yet, and release 1.1 is not made.
+The run was then started again from the tree stage at the same commit, on
+the same machine, and reported at 14 threads::
+
+    flow: cts took 409.54 s
+    flow: groute took 1057.64 s
+
+The tree stage held hold at FF at +5.0 ps (-51.1 ps before its repair).
+Global route ended with no overflow, setup at SS -35.1 ps (TNS -1,650.1 ps)
+and hold at FF -8.9 ps (TNS -54.6 ps, -44.7 ps before repair) with 2,035
+cells added: the same figures as run 22's global route.
+
+The run was then stopped a second time, 16 s into the detailed route, with
+SIGTERM to its process group; make reported ``6_route.odb Terminated``.
+The clone was moved to ``49d6dd7``, whose change from ``1549b0b`` is the
+timing ECO's route and report steps (``flow/scripts/eco_route.tcl``,
+``flow/scripts/eco_report.tcl``, ``mk/backend.mk``) and documents; none of
+them is an input of a stage up to the detailed route. ``make signoff`` was
+started again at about 19:15 and printed no ``inputs of ... changed`` line,
+and began with ``flow: route started``.
+
+The machine was shut down while that run was still going. Its build folder
+and its logs went with the machine, so run 24 ended with no verdict, and no
+figure after global route is known from it. Run 25 is the same ``make
+signoff`` at ``49d6dd7`` from an empty ``build/`` on a new machine.
+
