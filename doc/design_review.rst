@@ -338,7 +338,8 @@ name their runs.
        at SS with +1.4 ps in run 22 (+6.4 ps in run 20), but not with the
        30 ps kept for the kit update: on the derived extraction rules run
        22 reads -11.6 ps (run 23's start), which the kit update's ECO
-       repaired to +0.1 ps with no margin left (run 23)
+       repaired to +0.1 ps with no margin left (run 23, repeated
+       by run 25)
    * - L4
      - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
        (``check_banned.py``), the stack rule's cells among them
@@ -349,7 +350,7 @@ name their runs.
        hold +1.5 ps at FF on the derived extraction rules, after 16 flavour
        swaps mended the -15.6 ps that its route left
    * - L3
-     - closed by run 15 and held in run 22: SS insertion delay is at most
+     - closed by run 15 and held in runs 22 and 25: SS insertion delay is at most
        323.3 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
        update's cost), skew 54.4 ps at SS and 40.6 ps at FF; the 300 ps
        target stays missed
@@ -358,4 +359,4 @@ name their runs.
        macro clock pin and the ECO's clock edit, the port registers stand
        13.1 ps from the mean at SS, 13.7 ps at FF and 13.1 ps at TT on the
        block (run 22), and 14.7, 14.9 and 14.5 ps on the kit-update ECO
-       (run 23); run 20 had 22.7 ps at FF
+       (run 23), repeated by run 25; run 20 had 22.7 ps at FF

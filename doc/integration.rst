@@ -153,7 +153,9 @@ figure that only one side has.
 
 On run 22's final database, ``make views check-views`` compared 852 port
 figures at each corner, and every model figure equalled the block's (worst
-optimism and pessimism 0.00 ps), with ``0 failure(s)``. ``make
+optimism and pessimism 0.00 ps), with ``0 failure(s)``. Release 1.1's run
+(run 25) gave the same on the block and on the kit-update ECO (``make
+eco-views``). ``make
 check-views-faults`` caught all five damaged views. On run 22's route-stage
 database (``6_route.odb`` with ``6_route.spef`` read for every corner), the
 raw models of ``write_timing_model`` read better than the block at every

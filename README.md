@@ -11,49 +11,51 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout of run 22" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 25" width="640">
 
-The picture is run 22's final database (`scripts/layout_picture.py`): the 24
-macros by store, logic, flops, clock cells and the clock routes.
+The picture is run 25's final database (`scripts/layout_picture.py`, written
+by `make signoff`; byte for byte the picture of run 22): the 24 macros by
+store, logic, flops, clock cells and the clock routes.
 
-**Release 1.0 (commit `7a52070`, runs 20 and 21) is the current release.
-Release 1.1 is not made yet.** Its layouts are built and signed off, but not
-yet by one `make signoff` from an empty `build/` at one commit.
+**Release 1.1 (commit `49d6dd7`, run 25) is the current release.** It was
+made by one `make signoff` from an empty `build/` on a new machine
+([record](runs/r25_make_signoff_release.rst)), stopped once in the tree
+stage and started again, with no stage run by hand.
 
-- Run 22 is the block rebuilt with a driver at each macro clock pin
-  ([record](runs/r22_macro_pin_drivers.rst)). `signoff run signoff/dms.toml
-  -j 5 --record` at `7abc5bb` gave `SIGNOFF PASS dms: 28 passed` (not
-  applicable: frozen, antenna, rebuilt, levels, faults, record: this run
-  writes the record), and every own check passed on its final database.
-- Run 23 is the kit-update ECO on run 22's final database
-  ([record](runs/r23_kit_eco_run22.rst)). `signoff run signoff/dms_eco.toml
-  -D eco=build/eco -j 11 --record` at `ba138f6` gave `SIGNOFF PASS dms_eco:
-  29 passed` (not applicable: antenna, rebuilt, levels, faults, record),
-  with `[frozen]` finding 0 changes, and every own check passed on its final
-  database.
-- The hand-off timing models of both levels now equal each level's own
+- The block: `signoff run signoff/dms.toml -j 5 --record`, run by `make
+  signoff`, gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen,
+  antenna, rebuilt, levels, faults, record: this run writes the record), and
+  `signoff run signoff/dms.toml --release -j 5` on the same layout gave
+  `SIGNOFF PASS dms: 29 passed` (2,513 s).
+- The kit-update ECO on the block's final database: `make eco-kit-signoff
+  ECO_THREADS=6 ECO_SIGNOFF_ARGS=--record`, run by `make signoff`, gave
+  `SIGNOFF PASS dms_eco: 29 passed` (not applicable: antenna, rebuilt,
+  levels, faults, record), and `signoff run signoff/dms_eco.toml -D
+  eco=build/eco --release -j 10` gave `SIGNOFF PASS dms_eco: 30 passed`
+  (1,514 s). `[frozen]` found 0 changes, and
+  `check_banned.py` 0 banned cells of 97,845 netlist instances.
+- Every own check of `make signoff` passed on both final databases
+  (19 of 19 in its summary, the two sign-offs among them).
+- Run 25 repeated runs 22 (block) and 23 (kit-update ECO) to the last
+  printed digit at every stage: the same synthesized and routed cell counts,
+  clock trees, slacks, routes and sign-off figures, so `runs/signoff.csv` was
+  rewritten with equal rows.
+- The hand-off timing models of both levels equal each level's own
   signed-off timing at every port and corner (`make check-views`, 0.00 ps
-  of optimism and of pessimism on runs 22 and 23), and `doc/integration.rst` says
-  what they carry and what the top must add.
-
-Run 22 was built from an empty `build/` on a new machine by separate make
-calls: `make stitch`, `make cts`, `make route`, `make gds pictures`, and,
-after its timing ECO route ended clean but its session exited with no
-message in the report step, `make -o build/flow/6_eco.odb gds pictures`.
-Run 23 was built with `make eco-kit eco-gds ECO_THREADS=10`. The two
-sign-offs and the own checks ran as separate commands with the arguments
-of `make signoff`. `make signoff` from an empty folder at one commit, with
-its verdicts, is still to run.
+  of optimism and of pessimism), and `doc/integration.rst` says what they
+  carry and what the top must add.
 
 ## Targets and results
 
-The block's figures come from run 22: `signoff run signoff/dms.toml -j 5
---record` at `7abc5bb` and the own checks on its final database. The ECO's
-come from run 23: `signoff run signoff/dms_eco.toml -D eco=build/eco -j 11
---record` at `ba138f6` and the own checks on `build/eco`. Both runs wrote
-their figures to `runs/signoff.csv`.
+The block's figures come from run 25, `make signoff` at `49d6dd7`: its
+`signoff run signoff/dms.toml -j 5 --record` and the own checks on its final
+database, which gave the same figures as run 22 (`7abc5bb`). The ECO's come
+from the same run: its `signoff run signoff/dms_eco.toml -D eco=build/eco -j
+6 --record` and the own checks on `build/eco`, which gave the same figures
+as run 23 (`ba138f6`). Both sign-offs wrote their figures to
+`runs/signoff.csv`.
 
-| Target | Limit | Block, run 22 | Kit-update ECO, run 23 | Source |
+| Target | Limit | Block, runs 25 and 22 | Kit-update ECO, runs 25 and 23 | Source |
 |---|---|---|---|---|
 | Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench |
 | Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench |
@@ -100,34 +102,29 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Layout items still open, with their records. The first three stand in
+Layout items still open, with their records. The first two stand in
 `signoff/pending` under keys of the project's own.
 
-- The clock tree's SS insertion is at most 323.3 ps on the block (run 22)
-  and 331.3 ps on the ECO (run 23), inside the 350 ps limit and
+- The clock tree's SS insertion is at most 323.3 ps on the block and
+  331.3 ps on the ECO (runs 25, 22 and 23), inside the 350 ps limit and
   over the plan's 300 ps target.
-- The kit-update ECO keeps +0.1 ps of setup at SS (run 23), where the plan
+- The kit-update ECO keeps +0.1 ps of setup at SS (runs 25 and 23), where the plan
   kept 30 ps for the kit update (design review R3). The update costs about
   13 ps and its route about 23 ps, which 18 flavour swaps recover; the block
-  itself keeps +1.4 ps (run 22), 5 ps less than run 20, on a path of the
+  itself keeps +1.4 ps (runs 25 and 22), 5 ps less than run 20, on a path of the
   colour matrix's product, and that difference was not traced further.
-- Release 1.1 needs one `make signoff` from an empty `build/` at one commit,
-  with a stop and a restart mid-way. Run 24 is that run at `1549b0b`: it
-  was stopped in the tree stage and restarted, and took the run on from
-  the tree stage with the placed and stitched databases unchanged
-  ([record](runs/r24_make_signoff_restart.rst)), but it had not ended when
-  this was written, so it has no verdict. Run 22's stages ran by
-  make, in separate calls across commits that left their inputs unchanged, and
-  its timing ECO route ended clean but exited with no message in its report
-  step. Make now keeps each session's output in a `.out` log and deletes a
-  failed stage's output, so that a restart runs that stage again.
-- Stage times of run 22 on this machine, at 14 threads and under other load
-  (see its record): 8,025 s (2 h 14 min) from synthesis to the GDS, 1,770 s
-  of it the timing ECO's route retry and 3,188 s the detailed route. The block's
-  sign-off took 3,093 s beside the kit-update ECO, which took 4,785 s at 10
-  threads (3,619 s of it its route, clean on the first try), and the ECO's
-  sign-off took 2,075 s. Summed, a `make signoff` would take about 4.5 hours
-  on this machine; no single run has measured it.
+- `make signoff` from an empty `build/` took 4 h 27 min of wall time in
+  run 25 (15,996 s, the stop and restart included) on a 15-core machine,
+  inside the 7 hours aimed at. Its largest costs are the routes: the
+  block's stages to the GDS took 7,850 s, of which the detailed route took
+  2,684 s and the timing ECO's route 2,270 s (314 s to its DRT-1231 stop
+  and 1,956 s for the retry, which routes 388 nets but sweeps the whole
+  block in its first iterations). The kit-update ECO took 4,280 s at 10
+  threads beside the block's sign-off (2,947 s), 3,309 s of it its route
+  of 33,089 nets; the ECO's sign-off then took 2,233 s at 6 threads beside
+  the own checks. The two `--release` runs are separate commands; started
+  as each sign-off ended, beside the rest of the run, both had ended before
+  `make signoff` did.
 - The detailed router sweeps the whole block in each of its first
   iterations on an incremental route. `ECO_ROUTE=window`
   (`flow/scripts/route_window.tcl`) limits the route to the box of the open
@@ -138,8 +135,11 @@ Layout items still open, with their records. The first three stand in
   in run 22, but the parasitics after its incremental route read -8.9 ps at
   FF, which the timing ECO closed with 135 hold buffers (76 in run 20).
 - Global placement does not repeat exactly across machines or thread
-  counts: run 22 ended at an HPWL of 482,147.9 um, run 20 at 482,149.1 um,
-  both at 14 threads.
+  counts: run 20 ended at an HPWL of 482,149.1 um and run 22 at 482,147.9 um,
+  with different figures after it. Runs 24 and 25 printed 482,148.7 um and
+  482,147.5 um on other machines, yet repeated run 22's global route
+  (both) and every later figure (run 25) to the printed digit; whether
+  their placements differ cell by cell was not checked.
 - The timing models are exact at the SDC's boundary (a `BUFx4_ASAP7_75t_L`
   on every input, 10 fF on every output). Other loads and input slews, and a
   slower edge at `clk_pix` or `clk_cfg`, are not checked against the block
@@ -175,11 +175,36 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
-### Release 1.1 (not made)
+### Release 1.1
 
-Release 1.1 will be made from one `make signoff` from an empty `build/` at
-one commit. That run has not happened, so no commit is named here. The
-changes since release 1.0 so far, with the runs that show them:
+Release 1.1 is made at commit `49d6dd7` by run 25: one `make signoff` from
+an empty `build/` on a new machine, stopped once 20 s into the tree stage
+and started again, which took the run on from the tree stage with the five
+saved databases unchanged (SHA-256). It ran every stage of both levels,
+the timing ECO route's DRT-1231 retry included, both sign-offs and every
+own check, in 4 h 27 min of wall time ([record](runs/r25_make_signoff_release.rst)):
+
+- `SIGNOFF PASS dms: 28 passed` (`--record`) and `SIGNOFF PASS dms: 29
+  passed` (`--release`, 2,513 s at 5 threads);
+- `SIGNOFF PASS dms_eco: 29 passed` (`--record`) and `SIGNOFF PASS
+  dms_eco: 30 passed` (`--release`, 1,514 s at 10 threads);
+- the figures of the table above: setup +1.4 ps and hold +4.0 ps on the
+  block, setup +0.1 ps and hold +2.8 ps on the ECO; SS insertion 323.3 ps
+  and 331.3 ps, skew at most 55.2 ps, port registers at most 14.9 ps, the
+  slowest macro clock pin 28.0 ps at TT, 0 banned cells.
+
+Commits after `49d6dd7` change only the run records, these notes and
+`signoff/pending`. What stays open, with its figure (`signoff/pending`):
+
+- the plan's 300 ps insertion target at SS: 323.3 ps on the block and
+  331.3 ps on the ECO, inside the 350 ps limit;
+- the plan's 30 ps of setup kept for the kit update (design review R3):
+  the ECO keeps +0.1 ps at SS.
+
+The plan's 15 ps port-register target at SS and FF is met on both levels
+(13.1 and 13.7 ps on the block, 14.7 and 14.9 ps on the ECO).
+
+The changes since release 1.0, with the runs that show them:
 
 - Each macro's clock pin is driven by a BUFx6f just outside its halo, fed
   from the macro's buffer by its leaf, so the 24 macro clock pins reach at
@@ -197,11 +222,17 @@ changes since release 1.0 so far, with the runs that show them:
   ECO's sign-off beside the own checks, and the ECO's sign-off records its
   figures.
 - CI runs sign-off's source checks, the unit benches and the flow through
-  placement side by side: 718 s and 778 s on a machine loaded by a layout
-  run, against 1,013 s and 1,063 s before, with 17 of 17 checks passing.
-  On a clean clone of `ba138f6`, beside the ECO's sign-off at 11 threads,
-  it took 1,388 s, over the 20 minutes that CI aims at; the flow through
-  placement is its longest part.
+  placement side by side: 17 of 17 checks passed in 633 s (wall time of
+  `.ci/run` on a clean clone of `7ed54d8` with an empty HOME, at nice 19
+  beside run 25's tree and global-route stages at 14 threads), inside the
+  20 minutes that CI aims at; the flow through placement (543 s) is its
+  longest part. Earlier measures: 718 s and 778 s on a machine loaded by a
+  layout run, 1,388 s on a clean clone of `ba138f6` beside the ECO's
+  sign-off at 11 threads, and 1,013 s and 1,063 s before the parts ran side
+  by side.
+- `make signoff` times the timing ECO's routed database in a session of
+  its own (`eco_report`), so that a failed report leaves the routed
+  database in place; in run 25 it took 176 s.
 - A failed stage leaves no output, so that a restarted make runs it again,
   and each OpenROAD session's own output is kept in a `.out` log.
 - `ECO_ROUTE=window` can route an ECO inside the box of its open nets.
