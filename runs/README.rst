@@ -254,8 +254,9 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - ``make signoff``, stopped in the tree stage and restarted, in
        4 h 27 min: block SIGNOFF PASS (28 passed; ``--release``: 29
        passed), kit-update ECO SIGNOFF PASS (29 passed; ``--release``: 30
-       passed), 19 of 19 checks; release 1.1. Every figure equals runs 22
-       and 23; ECO: setup +0.1 ps, hold +2.8 ps (FF), 14,305 um2 (97,821
+       passed), 19 of 19 checks; release 1.1. Every figure from the tree
+       stage on equals runs 22 and 23; ECO: setup +0.1 ps, hold +2.8 ps
+       (FF), 14,305 um2 (97,821
        cells)
      - +1.4
      - 0.0

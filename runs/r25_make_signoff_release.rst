@@ -23,8 +23,10 @@ stage, ran no earlier stage, and began with ``flow: cts started``;
 Block
 -----
 
-Every block figure repeated run 22's (`record <r22_macro_pin_drivers.rst>`__),
-which ran the same stage inputs on the machine before this one:
+The block's figures repeated run 22's (`record
+<r22_macro_pin_drivers.rst>`__), which ran the same stage inputs on the
+machine before this one, to the printed digit from the tree stage on; only
+placement's printed HPWL differed:
 
 - synthesis: 86,259 standard cells (sign-off's ``synth_cells``);
 - placement: HPWL 482,147.5 um after detailed placement (run 22:

@@ -37,9 +37,10 @@ stage and started again, with no stage run by hand.
 - Every own check of `make signoff` passed on both final databases
   (19 of 19 in its summary, the two sign-offs among them).
 - Run 25 repeated runs 22 (block) and 23 (kit-update ECO) to the last
-  printed digit at every stage: the same synthesized and routed cell counts,
-  clock trees, slacks, routes and sign-off figures, so `runs/signoff.csv` was
-  rewritten with equal rows.
+  printed digit from the tree stage on: the same clock trees, slacks,
+  routes, cell counts and sign-off figures, so `runs/signoff.csv` was
+  rewritten with equal rows. Only placement's printed HPWL differed
+  (482,147.5 um against 482,147.9 um).
 - The hand-off timing models of both levels equal each level's own
   signed-off timing at every port and corner (`make check-views`, 0.00 ps
   of optimism and of pessimism), and `doc/integration.rst` says what they
@@ -193,8 +194,8 @@ own check, in 4 h 27 min of wall time ([record](runs/r25_make_signoff_release.rs
   and 331.3 ps, skew at most 55.2 ps, port registers at most 14.9 ps, the
   slowest macro clock pin 28.0 ps at TT, 0 banned cells.
 
-Commits after `49d6dd7` change only the run records, these notes and
-`signoff/pending`. What stays open, with its figure (`signoff/pending`):
+Commits after `49d6dd7` change only documents (the run records, these
+notes, the design review and the integration notes) and `signoff/pending`. What stays open, with its figure (`signoff/pending`):
 
 - the plan's 300 ps insertion target at SS: 323.3 ps on the block and
   331.3 ps on the ECO, inside the 350 ps limit;
