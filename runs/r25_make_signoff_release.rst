@@ -213,3 +213,8 @@ CI on the same machine
 global-route stages: 17 of 17 checks passed in 633 s of wall time; the
 longest part was the flow through placement (543 s), beside sign-off's
 source checks (218 s) and the unit benches.
+
+After the run, ``.ci/run`` on a clean clone of ``94e889f`` (the release
+notes' first commit), with an empty HOME and nothing else running on the
+machine, passed 17 of 17 checks in 708 s; the flow through placement took
+614 s and sign-off's source checks 232 s.

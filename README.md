@@ -227,7 +227,9 @@ The changes since release 1.0, with the runs that show them:
   `.ci/run` on a clean clone of `7ed54d8` with an empty HOME, at nice 19
   beside run 25's tree and global-route stages at 14 threads), inside the
   20 minutes that CI aims at; the flow through placement (543 s) is its
-  longest part. Earlier measures: 718 s and 778 s on a machine loaded by a
+  longest part. On a clean clone of `94e889f` on the same machine with
+  nothing else running it took 708 s, the flow through placement 614 s;
+  the cause of the 75 s between the two was not traced. Earlier measures: 718 s and 778 s on a machine loaded by a
   layout run, 1,388 s on a clean clone of `ba138f6` beside the ECO's
   sign-off at 11 threads, and 1,013 s and 1,063 s before the parts ran side
   by side.
