@@ -19,9 +19,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The fakeram Liberty has a typical view only, so derate its arcs by 10% on both sides.
+# The fakeram Liberty has a typical view only, so its delay arcs are derated
+# by 10% on both sides and its setup and hold checks grow by 10%. OpenSTA
+# scales a hold check by the early check derate and a setup check by the late
+# one, so both are 1.10 (hold 55 ps and setup 55 ps in place of 50 ps).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # budgets against the mean register arrival
 source /opt/signoff/sdc.tcl
