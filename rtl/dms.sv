@@ -132,6 +132,7 @@ module dms
   logic                  in_user;
   logic                  in_last;
   logic [2:0]            in_level;
+  logic                  port_open;
   logic                  out_room;
   logic                  stripe_done;
   logic                  out_empty;
@@ -155,7 +156,8 @@ module dms
     .in_pixel     (in_pixel),
     .in_user      (in_user),
     .in_last      (in_last),
-    .in_level     (in_level)
+    .in_level     (in_level),
+    .port_open    (port_open)
   );
 
   pipe_ctrl #(
@@ -174,6 +176,7 @@ module dms
     .out_room       (out_room),
     .stripe_done    (stripe_done),
     .out_empty      (out_empty),
+    .port_open      (port_open),
     .copy_request   (copy_request),
     .copy_now       (copy_now),
     .adv            (adv),

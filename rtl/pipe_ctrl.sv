@@ -24,6 +24,7 @@ module pipe_ctrl
   input  logic                out_empty,
 
   // parameter copy
+  input  logic                port_open,
   input  logic                copy_request,
   output logic                copy_now,
 
@@ -74,11 +75,15 @@ module pipe_ctrl
   assign drop = !open && !advance && in_valid && !in_user;
   assign pop = taking || drop;
 
-  // A TUSER beat at the head is armed one cycle before it is taken, and
-  // never in a cycle that copies the parameters, so that the stripe starts
-  // on the new set.
-  assign copy_now = copy_request && !open && !advance;
-  assign arm = !open && !advance && in_valid && in_user && !copy_request;
+  // The parameters are copied only while no stripe is open, neither here nor
+  // at the port, which opens a stripe as it takes the TUSER beat, cycles
+  // before that beat reaches the head of the FIFO. A stripe thus runs whole
+  // on the set that was active when the port took its TUSER beat, and a
+  // request that comes later waits for the stripe to close. A TUSER beat at
+  // the head is armed one cycle before it is taken, and never in a cycle
+  // that copies the parameters.
+  assign copy_now = copy_request && !open && !advance && !port_open;
+  assign arm = !open && !advance && in_valid && in_user && !copy_now;
 
   assign open_next = (open || opening) && !close;
   assign drain_next = (drain && !close) || last_take;

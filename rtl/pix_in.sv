@@ -21,7 +21,8 @@ module pix_in
   output logic [RAW_BITS-1:0] in_pixel,
   output logic                in_user,
   output logic                in_last,
-  output logic [2:0]          in_level
+  output logic [2:0]          in_level,
+  output logic                port_open
 );
 
   localparam int DEPTH = 4;
@@ -119,6 +120,10 @@ module pix_in
   assign open_next = (accept_open || step) && !final_step;
   assign hold_next = final_step || (accept_hold && stripe_open);
   assign next_is_last = step ? at_penultimate : at_last;
+
+  // The port holds a stripe open from the cycle in which it takes the
+  // opening TUSER beat into the FIFO until it has taken the last pixel.
+  assign port_open = accept_open || step;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -61,6 +61,7 @@ module pipe_ctrl_drop
   logic [2:0]          in_level;
   logic                tready;
   logic                copy_now;
+  logic                port_open;
   logic [11:0]         adv;
   pos_t                pos;
   logic [RAW_BITS-1:0] pixel;
@@ -84,7 +85,8 @@ module pipe_ctrl_drop
     .in_pixel     (in_pixel),
     .in_user      (in_user),
     .in_last      (in_last),
-    .in_level     (in_level)
+    .in_level     (in_level),
+    .port_open    (port_open)
   );
 
   pipe_ctrl #(
@@ -103,6 +105,7 @@ module pipe_ctrl_drop
     .out_room       (out_room),
     .stripe_done    (stripe_done),
     .out_empty      (out_empty),
+    .port_open      (port_open),
     .copy_request   (copy_request),
     .copy_now       (copy_now),
     .adv            (adv),

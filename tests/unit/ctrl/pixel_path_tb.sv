@@ -46,6 +46,7 @@ module pixel_path_tb;
   logic                out_empty;
   logic                copy_request = 1'b0;
   logic                copy_now;
+  logic                port_open;
   logic [COPIES-1:0]   adv;
   pos_t                raw_pos;
   logic [RAW_BITS-1:0] raw_pixel;
@@ -82,7 +83,8 @@ module pixel_path_tb;
     .in_pixel     (in_pixel),
     .in_user      (in_user),
     .in_last      (in_last),
-    .in_level     (in_level)
+    .in_level     (in_level),
+    .port_open    (port_open)
   );
 
   pipe_ctrl #(
@@ -101,6 +103,7 @@ module pixel_path_tb;
     .out_room       (out_room),
     .stripe_done    (stripe_done),
     .out_empty      (out_empty),
+    .port_open      (port_open),
     .copy_request   (copy_request),
     .copy_now       (copy_now),
     .adv            (adv),
@@ -304,6 +307,11 @@ module pixel_path_tb;
     endcase
   endfunction
 
+  // re-commits of the active set
+  bit recommit = 1'b0;
+  int recommits_asked = 0;
+  int recommits_made = 0;
+
   // source driver
   bit          source_enable = 1'b0;
   int          accepted_stripe = -1;
@@ -370,6 +378,14 @@ module pixel_path_tb;
         if (beat.row == 0 && beat.col == 0) begin
           accept_window = 1'b1;
           tuser_accepted_stripe = beat.stripe;
+
+          // Ask for the stripe's own set again as the port takes its TUSER
+          // beat. That copy must wait until the stripe has closed.
+          if (!with_reset && !copy_request && copies_made == beat.stripe + 1 && $urandom_range(0, 1) == 1) begin
+            recommit = 1'b1;
+            copy_request <= 1'b1;
+            recommits_asked++;
+          end
           input_mode = $urandom_range(0, 2);
           output_mode = beat.stripe % 4 == 0 ? 0 : $urandom_range(0, 4);
           if (beat.stripe % 4 == 0) begin
@@ -470,8 +486,8 @@ module pixel_path_tb;
       if (adv != {COPIES{adv[0]}}) begin
         fail("adv_copies", "copies of the advance enable differ");
       end
-      if (copy_now && (stripe_open || adv[0])) begin
-        fail("copy_point", "parameter copy inside a stripe or in a cycle that takes a beat");
+      if (copy_now && (stripe_open || port_open || adv[0])) begin
+        fail("copy_point", "parameter copy inside a stripe, open at the port or here, or in a cycle that takes a beat");
       end
       if (copy_now && !copy_request) begin
         fail("copy_point", "copy without a request");
@@ -480,7 +496,12 @@ module pixel_path_tb;
     if (copy_now && copy_request) begin
       params <= pending_params;
       copy_request <= 1'b0;
-      copies_made++;
+      if (recommit) begin
+        recommits_made++;
+      end else begin
+        copies_made++;
+      end
+      recommit = 1'b0;
     end
   end
 
@@ -491,6 +512,7 @@ module pixel_path_tb;
     pending_params.width = 11'(stripe_width[stripe]);
     pending_params.height = 12'(stripe_height[stripe]);
     copy_request <= 1'b1;
+    recommit = 1'b0;
     copies_asked = stripe + 1;
   endtask
 
@@ -639,9 +661,9 @@ module pixel_path_tb;
                                  expected_tlast_missing, expected_tuser_in_stripe));
       end
     end
-    $display("pixel_path_tb: %0d beats out, %0d stripes, errors %0d/%0d/%0d, %0d copies, %0d cycles",
+    $display("pixel_path_tb: %0d beats out, %0d stripes, errors %0d/%0d/%0d, %0d copies, %0d of %0d re-commits, %0d cycles",
              beats_out, stripes_closed, seen_tlast_early, seen_tlast_missing, seen_tuser_in_stripe,
-             copies_made, cycle);
+             copies_made, recommits_made, recommits_asked, cycle);
     foreach (checks_failed[name]) begin
       $display("check %s failed %0d times", name, checks_failed[name]);
     end
