@@ -186,7 +186,8 @@ cycles after that transfer, unless a commit is being copied.
 
 Within a stripe, while ``m_axis_tready`` is held high, ``s_axis_tready`` is
 high in every cycle, line changes included. After ``m_axis_tready`` has been
-low, ``s_axis_tready`` may stay low for up to 3 cycles after it rises again.
+low, ``s_axis_tready`` may be low at the first three ``clk_pix`` edges that
+sample ``m_axis_tready`` high again, and is high from the fourth.
 
 Pixel output
 ------------
@@ -210,11 +211,13 @@ The port uses a four-phase handshake on ``clk_cfg``:
 
 1. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
    ``cfg_wdata`` stable.
-2. The block performs the access once and raises ``cfg_ack``, with
-   ``cfg_rdata`` valid for a read.
+2. The block performs the access once and raises ``cfg_ack`` at the second
+   ``clk_cfg`` edge that samples ``cfg_req`` high, with ``cfg_rdata`` valid for
+   a read.
 3. The requester lowers ``cfg_req``. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
    may change from then on.
-4. The block lowers ``cfg_ack``. A new request may start in the next cycle.
+4. The block lowers ``cfg_ack`` at the second edge that samples ``cfg_req``
+   low. A new request may start in the next cycle.
 
 A request raised while ``cfg_ack`` is still high is not served until
 ``cfg_ack`` has fallen. The access is performed at the clock edge at which
@@ -253,7 +256,9 @@ Registers
      - R
      - 1:0
      - 0
-     - bit 0 ``COMMIT_BUSY``: a commit is open; bit 1 ``STRIPE_OPEN``
+     - bit 0 ``COMMIT_BUSY``: a commit is open; bit 1 ``STRIPE_OPEN``: a
+       stripe is open, from its TUSER beat to its last output beat, seen
+       through a synchronizer up to 3 ``clk_cfg`` cycles late
    * - 0x00C
      - ``ERROR``
      - R, clear on read
@@ -384,10 +389,16 @@ then writes 1 to ``CONTROL``. A commit is accepted only when no commit is open
 and the staged ``WIDTH`` and ``HEIGHT`` lie in their ranges. An accepted commit
 copies the staged bank into the committed bank in one ``clk_cfg`` cycle and
 opens a four-phase handshake to ``clk_pix``. The pixel side copies the committed
-bank into the active bank while no stripe is open, at the latest just before the
-TUSER beat that opens the next stripe is taken, and acknowledges. The commit is
-open until the acknowledge has been seen to fall again on ``clk_cfg``, about six
-cycles of each clock when no stripe is open.
+bank into the active bank while no stripe is open, before the port takes the
+TUSER beat that opens the next stripe, and acknowledges. A commit that reaches
+the pixel side after that beat waits for the stripe to close. A commit accepted
+while no stripe is open is copied within 4 ``clk_pix`` cycles of the
+``clk_cfg`` edge that accepts it, so every stripe whose TUSER beat the port
+takes later runs on it. The commit is open until the acknowledge has been seen
+to fall again on ``clk_cfg``. ``COMMIT_BUSY`` falls within 8 ``clk_cfg`` cycles
+of the accepting access when no stripe is open, and otherwise within 8
+``clk_cfg`` cycles after the last output beat of the stripe that the commit
+waited for.
 
 A stripe therefore runs on one whole parameter set. The outcomes of requests
 that meet are these:
@@ -412,19 +423,24 @@ that meet are these:
        after the read
    * - Error events in consecutive cycles
      - each sets its bit; no event is lost while neither domain is in reset,
-       and each reaches ``ERROR`` within 12 ``clk_cfg`` cycles
+       and each reaches ``ERROR`` within 12 ``clk_cfg`` cycles of the cycle in
+       which the pipeline takes the pixel from the input FIFO
    * - ``clk_cfg`` reset
      - staged bank and ``ERROR`` to reset values; the committed bank has no
        reset and keeps its values; the pixel side keeps its active bank and
        goes on; an open commit is either applied whole by the pixel side with
-       the committed values or dropped; error events in flight may be lost,
-       and none is invented
+       the committed values or dropped. The outcome is settled before the
+       reset ends, and ``COMMIT_BUSY`` reads 0 after it unless the pixel
+       domain is in reset. Error events in flight may be lost, and none is
+       invented
    * - ``clk_pix`` reset
      - active bank to reset values, pipeline and FIFOs emptied, any stripe
        abandoned (``m_axis`` stops, and the next output beat carries TUSER);
        the register file keeps its values; an open commit is closed on both
        sides and never applied, even after the reset; software commits again
-       once ``COMMIT_BUSY`` is low
+       once ``COMMIT_BUSY`` is low. Error events of pixels that the pipeline
+       took less than 8 ``clk_cfg`` cycles before the fall, and of beats still
+       in the input FIFO, may be lost, and none is invented
    * - Commit written while ``clk_pix`` is in reset
      - refused, ``COMMIT_REFUSED_BUSY`` set; ``COMMIT_BUSY`` reads 1 while the
        pixel domain is in reset, as seen through its synchronizer
@@ -450,8 +466,9 @@ edge 3 and update normally from edge 4 on, and the handshake outputs may rise
 after edge 3. They are therefore low in every cycle in which the domain is in
 reset and in the cycle before it, so no port accepts a transfer while the logic
 behind it is in reset. A request or beat presented in the first cycle after
-edge 3 is served normally, ``s_axis`` taking its first beat one cycle later at
-the earliest. A reset of one domain leaves the other running.
+edge 3 is served normally. ``s_axis_tready`` rises after edge 4, so a beat
+presented in the first cycle after edge 3 is taken at edge 5. A reset of one
+domain leaves the other running.
 
 Scan
 ----

@@ -372,11 +372,14 @@ columns. The advance enable never waits for a macro.
 Stripe sequence
 ~~~~~~~~~~~~~~~
 
-A stripe opens when ``pipe_ctrl`` takes a beat with TUSER from the input FIFO,
-and closes when its last pixel has left on ``m_axis``. While no stripe is open,
-beats without TUSER are taken and dropped. The drain of the six virtual rows
-and the pipeline takes at most ``6 (W + 8) + 64`` cycles after the last input
-pixel, with ``s_axis_tready`` low.
+A stripe opens when the port takes a beat with TUSER, and closes when its
+last pixel has left on ``m_axis``. ``pix_in`` counts its beats from that
+moment, and ``pipe_ctrl`` starts it when the beat reaches the head of the
+input FIFO. The active parameter set is copied only while neither holds a
+stripe open. While no stripe is open, beats without TUSER are taken and
+dropped. The drain of the six virtual rows and the pipeline takes at most
+``6 (W + 8) + 64`` cycles after the last input pixel, with ``s_axis_tready``
+low.
 
 Memories
 --------
@@ -473,9 +476,10 @@ simulation assertion checks it.
    * - ``pix_in``
      - ``s_axis_*``, ``pop``
      - ``s_axis_tready``; FIFO head ``in_valid``, ``in_pixel``, ``in_user``,
-       ``in_last``
+       ``in_last``; ``port_open``
    * - ``pipe_ctrl``
-     - FIFO head, ``out_room``, ``stripe_done``, ``copy_request``
+     - FIFO head, ``port_open``, ``out_room``, ``stripe_done``,
+       ``copy_request``
      - ``pop``, ``adv`` copies, ``pos`` and ``pixel`` into ``raw_store``,
        error pulses, ``stripe_open``, ``copy_now``
    * - ``raw_store``
