@@ -76,7 +76,8 @@
       "+test=commit_stripe +seed=8",
       "+test=geometry +seed=9",
       "+test=registers +seed=10",
-      "+test=directed +seed=11"
+      "+test=directed +seed=11",
+      "+test=commit_tuser +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -203,6 +203,14 @@ module dms_tb;
   int port_close_cycle = 0;
   bit port_report = 1'b0;
 
+  // TUSER beats and ready gaps seen at the input port, per stripe of a back-to-back run
+  localparam int WATCH_MAX = 3;
+  int tuser_seen = 0;
+  real tuser_time [WATCH_MAX];
+  int tuser_cycle [WATCH_MAX];
+  int ready_lows [WATCH_MAX];
+  int ready_low_first [WATCH_MAX];
+
   // clk_pix reset edges in time
   real pix_fall_time = 0.0;
   real pix_rise_time = 0.0;
@@ -1871,6 +1879,240 @@ module dms_tb;
     check_errors(32'h0, "end of commit tests");
   endtask
 
+  // Watch the input port over back-to-back stripes: the edge that takes each TUSER beat, and each
+  // cycle between it and the stripe's last pixel in which s_axis_tready is low.
+  task automatic watch_port(int count, int pixels, int cycles);
+    int beats;
+    int waited;
+    tuser_seen = 0;
+    beats = 0;
+    waited = 0;
+    while ((tuser_seen < count || beats > 0) && waited < cycles) begin
+      @(posedge clk_pix);
+      waited++;
+      if (beats == 0) begin
+        if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+          tuser_time[tuser_seen] = $realtime;
+          tuser_cycle[tuser_seen] = pix_cycle;
+          ready_lows[tuser_seen] = 0;
+          ready_low_first[tuser_seen] = -1;
+          tuser_seen++;
+          beats = 1;
+        end
+      end else begin
+        if (!m_axis_tready) begin
+          report_error($sformatf("port watch: m_axis_tready low %0d cycles after a TUSER beat", pix_cycle - tuser_cycle[tuser_seen - 1]));
+        end
+        if (!s_axis_tready) begin
+          if (ready_lows[tuser_seen - 1] == 0) begin
+            ready_low_first[tuser_seen - 1] = pix_cycle - tuser_cycle[tuser_seen - 1];
+          end
+          ready_lows[tuser_seen - 1]++;
+        end else if (s_axis_tvalid) begin
+          beats++;
+        end
+        if (beats == pixels) begin
+          beats = 0;
+        end
+      end
+    end
+    if (tuser_seen < count || beats > 0) begin
+      report_error($sformatf("port watch: %0d of %0d TUSER beats taken and %0d beats of the last stripe after %0d cycles",
+                             tuser_seen, count, beats, cycles));
+    end
+  endtask
+
+  // report the stripes in which s_axis_tready fell
+  function automatic void check_ready_gaps(int first, string mark [WATCH_MAX]);
+    for (int i = 0; i < tuser_seen; i++) begin
+      if (ready_lows[i] > 0) begin
+        report_error($sformatf("stripe %0d: s_axis_tready low in %0d cycle(s) inside the stripe with m_axis_tready high, the first at %s+%0d",
+                               first + i, ready_lows[i], mark[i], ready_low_first[i]));
+      end
+    end
+  endfunction
+
+  // Run one trial: a stripe on the active set, the stripe whose TUSER beat the port takes at edge E,
+  // and a stripe that must run on the other set, back to back, with the commit of the other set
+  // accepted at a clk_cfg edge inside the clk_pix cycle that ends at edge E + offset.
+  task automatic tuser_trial(int active, int other, int offset, int span, real lead_ns,
+                             real pix_period, real cfg_period, output int used);
+    string mark [WATCH_MAX];
+    string name;
+    int first;
+    int pixels;
+    int delay;
+    int edge_index;
+    real cfg_edge;
+    real start;
+    real tuser;
+    real aim;
+    real accept;
+    real miss;
+    real best_error;
+    real best_accept;
+    real accepted;
+    real achieved;
+    mark = '{"S", "E", "R"};
+    name = {"offset ", signed_text(offset)};
+    pixels = case_width[S64_A] * case_height[S64_A];
+    stage_case(other);
+
+    // Pick the start delay and clk_cfg edge nearest the middle of the cycle. With 5 ns against
+    // 0.909 ns, clk_cfg edges take two phases half a clk_pix cycle apart, so they miss by a quarter at most.
+    @(posedge clk_cfg);
+    cfg_edge = $realtime;
+    @(posedge clk_pix);
+    start = $realtime;
+    best_error = 1.0e9;
+    delay = 0;
+    best_accept = 0.0;
+    for (int candidate = 0; candidate < 12; candidate++) begin
+      tuser = start + real'(candidate + span) * pix_period;
+      aim = tuser + (real'(offset) - 0.5) * pix_period;
+      accept = cfg_edge + real'($rtoi((aim - cfg_edge) / cfg_period + 0.5)) * cfg_period;
+      miss = accept > aim ? accept - aim : aim - accept;
+      if (miss < best_error) begin
+        best_error = miss;
+        delay = candidate;
+        best_accept = accept;
+      end
+    end
+    repeat (delay) @(posedge clk_pix);
+
+    // queue the stripes
+    first = stripes_opened;
+    void'(build_stripe(1'b0, S64_A, 0, 0, 0, 0, 0));
+    void'(build_stripe(1'b1, S64_A, 0, 0, 0, 0, 0));
+    void'(build_stripe(1'b1, S64_A, 0, 0, 0, 0, 0));
+    expect_stripe(active, NO_CASE);
+    expect_stripe(active, other);
+    expect_stripe(other, NO_CASE);
+    used = NO_CASE;
+    fork
+      stream_beats();
+      watch_port(3, pixels, 10000);
+      begin
+        if (best_accept - lead_ns < $realtime) begin
+          fail_now($sformatf("%s: the commit would have to start %0.3f ns ago", name, $realtime - best_accept + lead_ns));
+        end
+        #(best_accept - lead_ns - $realtime + 0.1);
+        commit_request();
+        accepted = ack_rise_time;
+      end
+      begin
+        wait_stripes(first + 2, 10000, "boundary stripe");
+        used = last_matched_case;
+      end
+    join
+    wait_stripes(first + 3, 10000, "stripe after the boundary");
+    if (tuser_seen < 2) begin
+      fail_now($sformatf("%s: edge E not seen at the port", name));
+    end
+
+    // where the commit landed against the measured E
+    achieved = accepted - tuser_time[1];
+    edge_index = int'($ceil(achieved / pix_period));
+    $display("%s: E at cycle %0d (%0d after the first stripe's TUSER beat), commit accepted at %0.3f ns, %s%0.3f ns or %s%0.2f cycles from E, in the cycle before edge E%s",
+             name, tuser_cycle[1], tuser_cycle[1] - tuser_cycle[0], accepted,
+             pick(achieved > 0.0, "+", ""), achieved, pick(achieved > 0.0, "+", ""), achieved / pix_period,
+             signed_text(edge_index));
+    if (edge_index != offset) begin
+      report_error($sformatf("%s: commit accepted %0.3f ns from E (planned %0.3f ns), inside the cycle before edge E%s",
+                             name, achieved, best_accept - (start + real'(delay + span) * pix_period),
+                             signed_text(edge_index)));
+    end
+
+    // the stripe keeps the set that was active when the port took its TUSER beat
+    check_ready_gaps(first, mark);
+    if (achieved > 0.0 && used == other) begin
+      report_error($sformatf("%s: stripe %0d ran on %s, committed %0.3f ns after the port took its TUSER beat",
+                             name, first + 1, case_name[other], achieved));
+    end
+    $display("%s: stripe %0d ran on %s; s_axis_tready low in %0d cycle(s) inside it%s",
+             name, first + 1,
+             pick(used == active, {case_name[active], ", the old set"},
+                  pick(used == other, {case_name[other], ", the new set"}, "neither set")),
+             ready_lows[1], pick(ready_lows[1] > 0, $sformatf(", the first at E+%0d", ready_low_first[1]), ""));
+    wait_commit_idle(name);
+    check_errors(32'h0, name);
+  endtask
+
+  // commits accepted from 8 cycles before to 8 after the edge that takes a stripe's TUSER beat
+  task automatic test_commit_tuser();
+    string mark [WATCH_MAX];
+    string sets;
+    int pixels;
+    int span;
+    int active;
+    int other;
+    int used;
+    real lead_ns;
+    real pix_period;
+    real cfg_period;
+    real start;
+    watchdog_deadline_ns = $realtime + 200000.0;
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    pixels = case_width[S64_A] * case_height[S64_A];
+    mark = '{"S", "E", "R"};
+
+    // measure both clock periods
+    @(posedge clk_pix);
+    start = $realtime;
+    @(posedge clk_pix);
+    pix_period = $realtime - start;
+    @(posedge clk_cfg);
+    start = $realtime;
+    @(posedge clk_cfg);
+    cfg_period = $realtime - start;
+
+    // measure the lead from a clk_cfg edge to the edge that accepts a commit started there
+    stage_case(S64_A);
+    @(posedge clk_cfg);
+    start = $realtime;
+    commit_request();
+    lead_ns = ack_rise_time - start;
+    wait_commit_idle("s64_a");
+    check_errors(32'h0, "s64_a commit");
+    $display("clk_pix period %0.3f ns, clk_cfg period %0.3f ns, commit accepted %0.1f ns after the clk_cfg edge that starts it",
+             pix_period, cfg_period, lead_ns);
+
+    // calibrate E on two stripes with no commit
+    @(posedge clk_pix);
+    start = $realtime;
+    void'(build_stripe(1'b0, S64_A, 0, 0, 0, 0, 0));
+    void'(build_stripe(1'b1, S64_A, 0, 0, 0, 0, 0));
+    expect_stripe(S64_A, NO_CASE);
+    expect_stripe(S64_A, NO_CASE);
+    fork
+      stream_beats();
+      watch_port(2, pixels, 10000);
+    join
+    wait_stripes(stripes_opened, 10000, "calibration stripes");
+    if (tuser_seen != 2) begin
+      fail_now($sformatf("calibration: E not measured, the port took %0d TUSER beat(s)", tuser_seen));
+    end
+    span = int'((tuser_time[1] - start) / pix_period);
+    if (tuser_cycle[1] - tuser_cycle[0] < pixels) begin
+      fail_now($sformatf("calibration: second TUSER beat %0d cycles after the first, inside the first stripe", tuser_cycle[1] - tuser_cycle[0]));
+    end
+    check_ready_gaps(stripes_opened - 2, mark);
+    $display("calibration: E %0d cycles after the first stripe's TUSER beat, %0d after the clk_pix edge before the run",
+             tuser_cycle[1] - tuser_cycle[0], span);
+
+    // sweep the commit across E, switching sets in every trial
+    active = S64_A;
+    sets = "";
+    for (int offset = -8; offset <= 8; offset++) begin
+      other = active == S64_A ? S64_B : S64_A;
+      tuser_trial(active, other, offset, span, lead_ns, pix_period, cfg_period, used);
+      sets = {sets, " ", signed_text(offset), ":", pick(used == active, "old", pick(used == other, "new", "none"))};
+      active = other;
+    end
+    $display("set of the stripe opened at E, by offset:%s", sets);
+  endtask
+
   // widths 64 and 1280, refused geometries leave the active set
   task automatic refuse_geometry(int width, int height, string what);
     for (int i = 0; i < STAGED_COUNT; i++) begin
@@ -2142,6 +2384,10 @@ module dms_tb;
   // Choose between two words as strings, because a conditional of two literals pads the shorter one.
   function automatic string pick(bit condition, string chosen, string other);
     return condition ? chosen : other;
+  endfunction
+
+  function automatic string signed_text(int value);
+    return $sformatf("%s%0d", pick(value >= 0, "+", ""), value);
   endfunction
 
   // Wait for stripes without stopping the run, so that a stripe that never closes is reported and
@@ -2650,6 +2896,7 @@ module dms_tb;
       "commit_cfg": commit_phase_sweep(1'b0);
       "commit_pix": commit_phase_sweep(1'b1);
       "commit_stripe": test_commit_stripe();
+      "commit_tuser": test_commit_tuser();
       "geometry": test_geometry();
       "registers": test_registers();
       "back_to_back": test_back_to_back();
