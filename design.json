@@ -76,8 +76,7 @@
       "+test=commit_stripe +seed=8",
       "+test=geometry +seed=9",
       "+test=registers +seed=10",
-      "+test=directed +seed=11",
-      "+test=commit_tuser +seed=12"
+      "+test=directed +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,8 +54,10 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
 
 # synthesis
+# Synthesis reads only the file list of design.json, which the settings
+# carry, so a change to the bench runs does not start the flow again.
 $(FLOW_DIR)/stamps/synth.sha: flow-force
-	$(call flow_stamp,$(FLOW_VERILOG) design.json flow/config.mk flow/dms.sdc constraints/func.sdc,$(FLOW_VERILOG) $(FLOW_DONT_USE))
+	$(call flow_stamp,$(FLOW_VERILOG) flow/config.mk flow/dms.sdc constraints/func.sdc,$(FLOW_VERILOG) $(FLOW_DONT_USE))
 
 $(FLOW_SYNTH): $(FLOW_DIR)/stamps/synth.sha
 	@echo "flow: synth started"

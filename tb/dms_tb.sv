@@ -2895,7 +2895,10 @@ module dms_tb;
       "reset_cfg": test_reset_cfg();
       "commit_cfg": commit_phase_sweep(1'b0);
       "commit_pix": commit_phase_sweep(1'b1);
-      "commit_stripe": test_commit_stripe();
+      "commit_stripe": begin
+        test_commit_stripe();
+        test_commit_tuser();
+      end
       "commit_tuser": test_commit_tuser();
       "geometry": test_geometry();
       "registers": test_registers();
