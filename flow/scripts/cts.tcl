@@ -23,11 +23,38 @@ set_wire_rc -clock -resistance 0.0125 -capacitance 0.13
 # ahead of the registers, so they join the register tree once it is built.
 source flow/scripts/clocks.tcl
 set gating_before [gating $block]
+
+# The clock port above a clock net, through buffers, inverters and clock gates.
+proc clock_port {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+# Ungated leaves of clk_pix and clk_cfg share the clock gate key "", so the
+# key also holds the clock port.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend macros [list $inst [[$pin getNet] getName] [clock_gate [$pin getNet]]]
+    set key [list [clock_port [$pin getNet]] [clock_gate [$pin getNet]]]
+    lappend macros [list $inst [[$pin getNet] getName] $key]
     $pin disconnect
   }
 }
@@ -256,21 +283,24 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$output getITerms] {
     if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      dict lappend leaves [clock_gate $output] $inst
+      dict lappend leaves [list [clock_port $output] [clock_gate $output]] $inst
       break
     }
   }
 }
 set macro_drivers {}
 foreach entry $macros {
-  lassign $entry macro original gate
+  lassign $entry macro original key
   set pin [$macro findITerm clk]
+  if {![dict exists $leaves $key]} {
+    error "cts: no register leaf of clock [lindex $key 0] for [$macro getName]"
+  }
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set distance 1e12
-  foreach leaf [dict get $leaves $gate] {
+  foreach leaf [dict get $leaves $key] {
     lassign [$leaf getLocation] lx ly
     set here [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$here < $distance} {
@@ -307,6 +337,9 @@ foreach entry $macros {
   [$driver findITerm Y] connect $pin_net
   $pin connect $pin_net
   lappend macro_drivers $driver
+  if {[clock_port $pin_net] ne [lindex $key 0]} {
+    error "cts: [$macro getName] hangs on [clock_port $pin_net], not on [lindex $key 0]"
+  }
   set original [$block findNet $original]
   if {$original ne "NULL" && [llength [$original getITerms]] == 0 && [llength [$original getBTerms]] == 0} {
     odb::dbNet_destroy $original
