@@ -264,3 +264,16 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      - 0
      - 14,017 (96,212 cells)
+   * - `26 <r26_port_open_derate.rst>`_
+     - ``b4c1fdc`` (stages run at ``a236d8d`` with ``c8479be`` and
+       ``c3dc159`` uncommitted)
+     - to the GDS and block sign-off: SIGNOFF FAIL (22 passed; gatesim,
+       equiv, rtl, crossings, power and ir failed), since the tree stage
+       hung one macro on a clk_cfg leaf (mended in ``8ebd5ee``); kit-update
+       ECO stopped in its route
+     - +2.9
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 13,931 (94,993 cells)

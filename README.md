@@ -17,8 +17,20 @@ The picture is run 25's final database (`scripts/layout_picture.py`, written
 by `make signoff`; byte for byte the picture of run 22): the 24 macros by
 store, logic, flops, clock cells and the clock routes.
 
-**Release 1.1 (commit `49d6dd7`, run 25) is the current release.** It was
-made by one `make signoff` from an empty `build/` on a new machine
+**The head of `main` has no signed-off layout.** Its RTL (frozen at
+`c3dc159`, the parameter copy held while the input port has a stripe open)
+and its constraints (the fakeram's setup and hold checks scaled by 1.10,
+`c8479be`) were laid out once, in run 26
+([record](runs/r26_port_open_derate.rst)). Its block sign-off failed
+(`SIGNOFF FAIL dms: 22 passed; failed: gatesim, equiv, rtl, crossings,
+power, ir`), all from one macro that the tree stage hung on a `clk_cfg`
+leaf. The tree stage is mended at `8ebd5ee`, and the block and its
+kit-update ECO are still to be laid out and signed off again
+(`signoff/pending`, key `layout_current_rtl`).
+
+**Release 1.1 (commit `49d6dd7`, run 25) is the last signed-off result**,
+of the RTL before `c3dc159` and with the fakeram's delay arcs derated but
+not its checks. It was made by one `make signoff` from an empty `build/` on a new machine
 ([record](runs/r25_make_signoff_release.rst)), stopped once in the tree
 stage and started again, with no stage run by hand.
 
@@ -48,7 +60,11 @@ stage and started again, with no stage run by hand.
 
 ## Targets and results
 
-The block's figures come from run 25, `make signoff` at `49d6dd7`: its
+The table gives release 1.1's figures. Sign-off's source checks on the
+current RTL (`signoff run signoff/dms.toml --only
+lock,design,bench,coverage,mutants` at `b4c1fdc`) gave the same throughput,
+latency, coverage and mutant figures. The block's figures come from run 25,
+`make signoff` at `49d6dd7`: its
 `signoff run signoff/dms.toml -j 5 --record` and the own checks on its final
 database, which gave the same figures as run 22 (`7abc5bb`). The ECO's come
 from the same run: its `signoff run signoff/dms_eco.toml -D eco=build/eco -j
@@ -87,7 +103,14 @@ sign-off run's reports.
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
 estimates. The kit has a typical Liberty view of the macro only, which serves
-every corner with its arcs derated by 10% on both sides (`constraints/func.sdc`).
+every corner. Its delay arcs (clock to `rd_out`) are derated by 10% on both
+sides (`-cell_delay` 0.90 early and 1.10 late), and its setup and hold checks
+on `we_in`, `ce_in`, `addr_in` and `wd_in` are scaled by 1.10 on both sides
+(`-cell_check`), so each asks 55 ps in place of the view's 50 ps
+(`constraints/func.sdc` and `constraints/shift.sdc`). Release 1.1 was timed
+with the delay derate alone. In run 26, with both, the worst setup into a
+macro at SS was +7.2 ps (a falling-edge `wdata_launch` register into
+`wd_in`), and sign-off's slack check passed 36 of 36.
 
 The cell count stays about 70% above the estimate at the smallest tap count.
 Nothing was added or cut to move it.
@@ -103,9 +126,19 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Layout items still open, with their records. The first two stand in
+Layout items still open, with their records. The first three stand in
 `signoff/pending` under keys of the project's own.
 
+- The current RTL and constraints have no signed-off layout. Run 26 failed
+  block sign-off because the tree stage hung
+  `u_luma_store.ring.macros[0].planes[0].memory.macro` on a `clk_cfg`
+  leaf; with the stage mended (`8ebd5ee`), the tree stage on run 26's
+  placement hung all 24 macros on `clk_pix`, and nothing after it has run.
+  Run 26 also left the port registers `u_pix_out.m_axis_tlast` and
+  `m_axis_tuser` 21.1 ps from the register mean at SS (target 15 ps),
+  where the timing ECO did not take out the delay buffer ahead of their
+  leaf, since that would have put the leaf's earliest sink ahead of the
+  clock's earliest sink.
 - The clock tree's SS insertion is at most 323.3 ps on the block and
   331.3 ps on the ECO (runs 25, 22 and 23), inside the 350 ps limit and
   over the plan's 300 ps target.
@@ -175,6 +208,23 @@ one window that it cannot judge. Each is listed here with the work done on it.
   says nothing about stopping a clock.
 
 ## Release notes
+
+### After release 1.1
+
+These changes are on `main` and in no release, since no layout of them is
+signed off yet (run 26).
+
+- The parameter copy waits while the input port holds a stripe open
+  (`c3dc159`). A stripe runs whole on the set that was active when the port
+  took its TUSER beat, and `s_axis_tready` stays high inside it. The bench
+  run `commit_stripe` sweeps a commit across that beat and fails on the RTL
+  before the change. `doc/interface.rst` and `doc/specification.rst` name
+  the port's TUSER beat as the moment that decides a stripe's set.
+- The fakeram's setup and hold checks are scaled by 1.10 in both modes
+  (`c8479be`).
+- The tree stage hangs each macro on a leaf of its own clock (`8ebd5ee`).
+- The synthesis stamp no longer hashes `design.json`, so a change of the
+  bench runs does not start the flow again.
 
 ### Release 1.1
 
@@ -302,11 +352,14 @@ as follows.
 
 ## RTL freeze
 
-The RTL is frozen at commit `dd478a1`. The last changes before the freeze were
-the `COMMIT_DROPPED` error flag (a review case in `doc/design_review.rst`, V3)
-and packed register arrays in `csc`, `var_blend` and `data_delay`, which sign-off's
-RTL comparison called for. A later RTL change needs a reason from a report, a
-review finding or a failing test. The outline measured on the frozen design is a
+The RTL is frozen at commit `c3dc159`. Its last change makes the parameter
+copy wait while the input port holds a stripe open (`port_open` from
+`pix_in` into `pipe_ctrl`); the `commit_stripe` bench run fails on the RTL
+before it. The changes before it were the `COMMIT_DROPPED` error flag (a review case in
+`doc/design_review.rst`, V3) and packed register arrays in `csc`,
+`var_blend` and `data_delay`, which sign-off's RTL comparison called for. A
+later RTL change needs a reason from a report, a review finding or a
+failing test. The outline measured on the frozen design is a
 die of 340.2 x 170.1 um (core 331.56 x 165.78 um) at 53.81% starting utilization,
 given in `doc/specification.rst`.
 
