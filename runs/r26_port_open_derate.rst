@@ -106,8 +106,14 @@ stage with it, on a copy of this run's ``6_stitch.odb`` at 8 threads
 (493 s), put all 24 macros on ``clk_pix`` (15,111 clk_pix sinks, 752
 clk_cfg sinks) and otherwise gave the same tree: SS insertion 265.7 /
 288.0 / 310.8 ps, skew 45.2 ps, setup at SS +7.6 ps and hold at FF +4.9 ps
-after repair. The new stop was not seen to fail on a bad database; the
-script that found the bad macro follows the same path.
+after repair. The global-route stage on that tree (1,384 s at 10 threads)
+found no overflow and left setup at SS -69.4 ps (the same
+``u_var_blend.window_sum_u_5[13]`` path as above) and hold at FF -11.8 ps
+after repair (-22.8 ps before, 5 endpoints left, the worst
+``u_diff_store.dv_window.window[211]`` to ``window[205]``), with 1,939
+cells added; run 26 had left -1.5 ps there. The new stop was not seen to
+fail on a bad database; the script that found the bad macro follows the
+same path.
 
 What was stopped and not run
 ----------------------------
