@@ -111,7 +111,11 @@ found no overflow and left setup at SS -69.4 ps (the same
 ``u_var_blend.window_sum_u_5[13]`` path as above) and hold at FF -11.8 ps
 after repair (-22.8 ps before, 5 endpoints left, the worst
 ``u_diff_store.dv_window.window[211]`` to ``window[205]``), with 1,939
-cells added; run 26 had left -1.5 ps there. The new stop was not seen to
+cells added; run 26 had left -1.5 ps there. Its detailed route (3,316 s
+at 14 threads) ended with 0 violations and 0 antennas, setup at SS
+-42.0 ps (TNS -200.1 ps) and hold at FF -18.0 ps (TNS -183.8 ps), where
+run 26's route had -32.1 ps and -6.0 ps before its timing ECO closed both.
+The timing ECO did not run on it. The new stop was not seen to
 fail on a bad database; the script that found the bad macro follows the
 same path.
 
