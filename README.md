@@ -132,8 +132,10 @@ Layout items still open, with their records. The first three stand in
 - The current RTL and constraints have no signed-off layout. Run 26 failed
   block sign-off because the tree stage hung
   `u_luma_store.ring.macros[0].planes[0].memory.macro` on a `clk_cfg`
-  leaf; with the stage mended (`8ebd5ee`), the tree stage on run 26's
-  placement hung all 24 macros on `clk_pix`, and nothing after it has run.
+  leaf. With the stage mended (`8ebd5ee`), the tree stage on run 26's
+  placement hung all 24 macros on `clk_pix`, and its detailed route was
+  clean with setup -42.0 ps at SS and hold -18.0 ps at FF; the timing ECO
+  and sign-off have not run on it.
   Run 26 also left the port registers `u_pix_out.m_axis_tlast` and
   `m_axis_tuser` 21.1 ps from the register mean at SS (target 15 ps),
   where the timing ECO did not take out the delay buffer ahead of their
