@@ -88,7 +88,8 @@ export ECO_ROUTE
 	|| { grep -q 'DRT-1231' $*/logs/eco_route.log || { tail -5 $*/logs/eco_route.out; exit 1; }; \
 	  mv $*/logs/eco_route.log $*/logs/eco_route.first.log; echo "flow: eco_route again after DRT-1231"; \
 	  $(FLOW_ENV) ROUTE_RETRY_LOG=$*/logs/eco_route.first.log /usr/bin/time -f "flow: eco_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >$*/logs/eco_route.out; }
+	  openroad -exit -no_init -threads $(FLOW_THREADS) -log $*/logs/eco_route.log flow/scripts/eco_route.tcl >$*/logs/eco_route.out \
+	  || { grep -E '^\[ERROR|^Error' $*/logs/eco_route.log | tail -5; exit 1; }; }
 	@cat $*/reports/eco_route.txt
 
 # timing of the routed ECO, in a session of its own, so that a failed report

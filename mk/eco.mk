@@ -67,7 +67,8 @@ $(ECO_DIR)/6_kit_routed.odb: $(ECO_DIR)/stamps/kit_route.sha
 	|| { grep -q 'DRT-1231' $(ECO_DIR)/logs/eco_kit_route.log || { grep -E '^\[ERROR|^Error|eco_kit' $(ECO_DIR)/logs/eco_kit_route.log | tail -5; exit 1; }; \
 	  mv $(ECO_DIR)/logs/eco_kit_route.log $(ECO_DIR)/logs/eco_kit_route.first.log; echo "eco: eco_kit_route again after DRT-1231"; \
 	  $(ECO_ENV) ROUTE_RETRY_LOG=$(ECO_DIR)/logs/eco_kit_route.first.log /usr/bin/time -f "eco: eco_kit_route took %e s, %M kB" \
-	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >$(ECO_DIR)/logs/eco_kit_route.out; }
+	  openroad -exit -no_init -threads $(ECO_THREADS) -log $(ECO_DIR)/logs/eco_kit_route.log flow/scripts/eco_kit_route.tcl >$(ECO_DIR)/logs/eco_kit_route.out \
+	  || { grep -E '^\[ERROR|^Error' $(ECO_DIR)/logs/eco_kit_route.log | tail -5; exit 1; }; }
 	@cat $(ECO_DIR)/reports/kit_route.txt
 
 # timing fix on the routed ECO's own extraction, and its route
