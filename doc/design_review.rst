@@ -318,8 +318,8 @@ State
 -----
 
 The bench runs named above pass on the RTL, and sign-off's ``gatesim`` ran all
-12 of them on the synthesized and the final netlist of run 20 and passed
-(``make signoff`` at commit ``2cdd283``, ``SIGNOFF PASS``). The figures below
+12 of them on the synthesized and the final netlist of run 27 and passed
+(``make signoff`` at commit ``bf3f8bc``, ``SIGNOFF PASS``). The figures below
 name their runs.
 
 .. list-table::
@@ -335,11 +335,11 @@ name their runs.
    * - R3
      - open against the kit-update margin: placed setup slack at SS was
        +11.7 ps (run 9); the routed block after its timing ECO meets setup
-       at SS with +1.4 ps in run 22 (+6.4 ps in run 20), but not with the
-       30 ps kept for the kit update: on the derived extraction rules run
-       22 reads -11.6 ps (run 23's start), which the kit update's ECO
-       repaired to +0.1 ps with no margin left (run 23, repeated
-       by run 25)
+       at SS with +0.6 ps in run 27, but not with the 30 ps kept for the
+       kit update: on the derived extraction rules the block reads
+       -15.3 ps (run 27's kit-update start). Run 27's kit-update ECO
+       stopped in its route, so no ECO of the current block is signed off;
+       release 1.1's ECO kept +0.1 ps (run 25)
    * - L4
      - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
        (``check_banned.py``), the stack rule's cells among them
@@ -350,13 +350,14 @@ name their runs.
        hold +1.5 ps at FF on the derived extraction rules, after 16 flavour
        swaps mended the -15.6 ps that its route left
    * - L3
-     - closed by run 15 and held in runs 22 and 25: SS insertion delay is at most
-       323.3 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
-       update's cost), skew 54.4 ps at SS and 40.6 ps at FF; the 300 ps
+     - closed by run 15 and held in run 27: SS insertion delay is at most
+       323.1 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
+       update's cost), skew 53.1 ps at SS and 42.9 ps at FF; the 300 ps
        target stays missed
    * - R11
-     - closed against the target by runs 22 and 23: with a driver at each
-       macro clock pin and the ECO's clock edit, the port registers stand
-       13.1 ps from the mean at SS, 13.7 ps at FF and 13.1 ps at TT on the
-       block (run 22), and 14.7, 14.9 and 14.5 ps on the kit-update ECO
-       (run 23), repeated by run 25; run 20 had 22.7 ps at FF
+     - open against the target since run 26: the port registers stand
+       21.7 ps from the mean at SS, 18.6 ps at FF and 19.0 ps at TT on the
+       block of run 27 (``u_pix_out.m_axis_tlast`` and ``m_axis_tuser`` late
+       on one leaf, ``u_pix_reset.rst`` early at FF), inside the 30 ps
+       limit; runs 22, 23 and 25 met the target on the RTL before
+       ``c3dc159``

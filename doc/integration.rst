@@ -151,10 +151,10 @@ to ``check/compare_CORNER.tsv``. It fails on a figure that is more than
 ``scripts/check_views_pessimism.tsv`` lists its port with a reason, and on a
 figure that only one side has.
 
-On run 22's final database, ``make views check-views`` compared 852 port
+On run 27's final database, ``make views check-views`` compared 852 port
 figures at each corner, and every model figure equalled the block's (worst
-optimism and pessimism 0.00 ps), with ``0 failure(s)``. Release 1.1's run
-(run 25) gave the same on the block and on the kit-update ECO (``make
+optimism and pessimism 0.00 ps), with ``0 failure(s)``; release 1.1's run
+(run 25) gave the same on its block and its kit-update ECO (``make
 eco-views``). ``make
 check-views-faults`` caught all five damaged views. On run 22's route-stage
 database (``6_route.odb`` with ``6_route.spef`` read for every corner), the
@@ -208,9 +208,9 @@ of ``doc/interface.rst`` counts from the mean arrival of each clock at the
 block's registers, and the budgets assume that your ``clk_pix`` tree reaches
 the neighbours' pixel registers near 340 ps at SS, as the requirements give.
 
-The arrivals below are those of run 22's final database (``reports/final.txt``
+The arrivals below are those of run 27's final database (``reports/final.txt``
 and ``make check-clock-final``), which is the block after its timing ECO, as
-signed off.
+signed off in run 27.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +220,16 @@ signed off.
      - Port registers from the mean (ps)
      - Offset in the budgets (ps)
    * - SS
-     - 295.7
-     - 13.1 (``u_pix_reset.u_sync.q``, early)
+     - 293.0
+     - 21.7 (``u_pix_out.m_axis_tlast``, late)
      - 60
    * - TT
-     - 228.7
-     - 13.1 (``u_pix_reset.u_sync.q``, early)
+     - 226.6
+     - 19.0 (``u_pix_out.m_axis_tlast``, late)
      - 46
    * - FF
-     - 191.6
-     - 13.7 (``u_pix_reset.u_sync.q``, early)
+     - 189.9
+     - 18.6 (``u_pix_reset.rst``, early)
      - 40
 
 Balance your tree to the block's ``clk_pix`` pin so that the neighbours'
@@ -295,9 +295,9 @@ bumps assumed as follows, and this rule must hold in the chip:
 
 The pitch is that of a fine-pitch bump array, and the pad is a usual size for
 it. ``scripts/bump_sources.tcl`` turns the rule into sign-off's feed points.
-On the workload at TT the block took 192.5 mW in run 22's sign-off. Its
-worst static drop there is 1.53% (10.7 mV), against the 3% that the chip's
-budget gives the block.
+On the workload at TT the block took 192.3 mW in run 27's sign-off. Its
+worst static drop there is 1.48% (10.3 mV, ``VSS``), against the 3% that the
+chip's budget gives the block.
 
 Kit-update ECO
 --------------
@@ -309,3 +309,8 @@ wire capacitance. Read its Liberty models in place of the block's.
 
 ``make eco-views`` makes and checks the ECO's timing models from
 ``build/eco`` in the same way as the block's.
+
+The kit-update ECO of the current block (run 27) is not signed off: its
+route stopped, so it has no views yet. Until it is, take the block's views
+for the current RTL, and release 1.1's ECO views only with release 1.1's
+RTL.

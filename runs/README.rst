@@ -277,3 +277,15 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      - 0
      - 13,931 (94,993 cells)
+   * - `27 <r27_port_open_derate_signoff.rst>`_
+     - ``bf3f8bc``, from the tree stage on run 26's earlier stages
+     - ``make signoff``: block SIGNOFF PASS (28 passed; ``--release``: 29
+       passed), port registers 21.7 ps at SS over the 15 ps target;
+       kit-update ECO stopped in its route (DRT-1231, then the retry with
+       exit status 1), not signed off
+     - +0.6
+     - 0.0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 13,930 (94,972 cells)

@@ -11,95 +11,80 @@ false-color suppression. Parameters arrive over a register port on `clk_cfg`.
 The block is closed flat in ASAP7 with 24 `fakeram_256x64` line memories, and
 a late kit update is taken by an ECO on its final database.
 
-<img src="doc/layout_routed.png" alt="Routed layout of run 25" width="640">
+<img src="doc/layout_routed.png" alt="Routed layout of run 27" width="640">
 
-The picture is run 25's final database (`scripts/layout_picture.py`, written
-by `make signoff`; byte for byte the picture of run 22): the 24 macros by
-store, logic, flops, clock cells and the clock routes.
+The picture is run 27's final database (`scripts/layout_picture.py`, written
+by `make signoff`): the 24 macros by store, logic, flops, clock cells and the
+clock routes.
 
-**The head of `main` has no signed-off layout.** Its RTL (frozen at
-`c3dc159`, the parameter copy held while the input port has a stripe open)
-and its constraints (the fakeram's setup and hold checks scaled by 1.10,
-`c8479be`) were laid out once, in run 26
-([record](runs/r26_port_open_derate.rst)). Its block sign-off failed
-(`SIGNOFF FAIL dms: 22 passed; failed: gatesim, equiv, rtl, crossings,
-power, ir`), all from one macro that the tree stage hung on a `clk_cfg`
-leaf. The tree stage is mended at `8ebd5ee`, and the block and its
-kit-update ECO are still to be laid out and signed off again
-(`signoff/pending`, key `layout_current_rtl`).
-
-**Release 1.1 (commit `49d6dd7`, run 25) is the last signed-off result**,
-of the RTL before `c3dc159` and with the fakeram's delay arcs derated but
-not its checks. It was made by one `make signoff` from an empty `build/` on a new machine
-([record](runs/r25_make_signoff_release.rst)), stopped once in the tree
-stage and started again, with no stage run by hand.
+**The block of the head of `main` is signed off; its kit-update ECO is
+not.** Run 27 ([record](runs/r27_port_open_derate_signoff.rst)), one `make
+signoff` at `bf3f8bc`, laid out the RTL frozen at `c3dc159`, with the
+fakeram's setup and hold checks scaled by 1.10 (`c8479be`) and the tree
+stage that hangs each macro on a leaf of its own clock (`8ebd5ee`). Its
+`build/` started from a copy of run 26's flow folders: make found the
+inputs of every stage through scan stitching unchanged and began at the
+tree stage, with no stage run by hand.
 
 - The block: `signoff run signoff/dms.toml -j 5 --record`, run by `make
   signoff`, gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen,
-  antenna, rebuilt, levels, faults, record: this run writes the record), and
-  `signoff run signoff/dms.toml --release -j 5` on the same layout gave
-  `SIGNOFF PASS dms: 29 passed` (2,513 s).
-- The kit-update ECO on the block's final database: `make eco-kit-signoff
-  ECO_THREADS=6 ECO_SIGNOFF_ARGS=--record`, run by `make signoff`, gave
-  `SIGNOFF PASS dms_eco: 29 passed` (not applicable: antenna, rebuilt,
-  levels, faults, record), and `signoff run signoff/dms_eco.toml -D
-  eco=build/eco --release -j 10` gave `SIGNOFF PASS dms_eco: 30 passed`
-  (1,514 s). `[frozen]` found 0 changes, and
-  `check_banned.py` 0 banned cells of 97,845 netlist instances.
-- Every own check of `make signoff` passed on both final databases
-  (19 of 19 in its summary, the two sign-offs among them).
-- Run 25 repeated runs 22 (block) and 23 (kit-update ECO) to the last
-  printed digit from the tree stage on: the same clock trees, slacks,
-  routes, cell counts and sign-off figures, so `runs/signoff.csv` was
-  rewritten with equal rows. Only placement's printed HPWL differed
-  (482,147.5 um against 482,147.9 um).
-- The hand-off timing models of both levels equal each level's own
-  signed-off timing at every port and corner (`make check-views`, 0.00 ps
-  of optimism and of pessimism), and `doc/integration.rst` says what they
-  carry and what the top must add.
+  antenna, rebuilt, levels, faults, record: this run writes the record),
+  and `signoff run signoff/dms.toml --release -j 5` on the same layout gave
+  `SIGNOFF PASS dms: 29 passed` (2,971 s).
+- Every own check of the block passed: `make flow-check`,
+  `check-clock-final`, `check-vt`, `check-scan` (12 of 12 chains),
+  `check-scan-faults`, `check-fourstate`, `check-fourstate-netlist`,
+  `check-faults-own`, `views check-views` (0.00 ps of optimism and of
+  pessimism at every corner) and `check-views-faults`.
+- The kit-update ECO on that block is not signed off. Its route on the kept
+  wires stopped with DRT-1231 (`u_csc.low_product[34]$_DFF_P_/D` without
+  an access point, in the router's third pass, its 2nd optimization iteration,
+  after 3,417 s), and the make rule's retry, with the nets of that pin unrouted,
+  stopped too (exit status 1 after 3,047 s). `make signoff`'s ECO sign-off
+  and ECO checks therefore failed: they could not run. The item stands in
+  `signoff/pending` (`kit_update_eco_current_rtl`).
+
+**Release 1.1 (commit `49d6dd7`, run 25) stays the last release with both
+levels signed off**, of the RTL before `c3dc159` and with the fakeram's
+delay arcs derated but not its checks (release notes below).
 
 ## Targets and results
 
-The table gives release 1.1's figures. Sign-off's source checks on the
-current RTL (`signoff run signoff/dms.toml --only
-lock,design,bench,coverage,mutants` at `b4c1fdc`) gave the same throughput,
-latency, coverage and mutant figures. The block's figures come from run 25,
-`make signoff` at `49d6dd7`: its
-`signoff run signoff/dms.toml -j 5 --record` and the own checks on its final
-database, which gave the same figures as run 22 (`7abc5bb`). The ECO's come
-from the same run: its `signoff run signoff/dms_eco.toml -D eco=build/eco -j
-6 --record` and the own checks on `build/eco`, which gave the same figures
-as run 23 (`ba138f6`). Both sign-offs wrote their figures to
-`runs/signoff.csv`.
+The table gives the block's figures from run 27, `make signoff` at
+`bf3f8bc`: its `signoff run signoff/dms.toml -j 5 --record`, which wrote
+them to `runs/signoff.csv`, and the own checks on its final database. The
+kit-update ECO of this block has no figures, since its route stopped
+(above); the `dms_eco` rows of `runs/signoff.csv` are release 1.1's, and
+its release notes give them.
 
-| Target | Limit | Block, runs 25 and 22 | Kit-update ECO, runs 25 and 23 | Source |
-|---|---|---|---|---|
-| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | no RTL change | sign-off's bench |
-| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | no RTL change | sign-off's bench |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 86,259 standard cells after synthesis at 13 taps (86,283 instances with the 24 macros); 96,212 placed and routed, without taps and fill | 97,821 standard cells, without taps and fill (97,845 netlist instances with the macros) | [run 1](runs/r01_synthesis_luma_taps.rst), sign-off's `synth_cells` and `placed_cells`, `reports/final.txt` |
-| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | held: `[frozen]` finds 0 changes | `check_floorplan.py`; sign-off's frozen check |
-| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | no RTL change | sign-off's coverage check |
-| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | no RTL change | sign-off's mutant check |
-| SLVT share | at most 25% of cells, no SLVT flop | 11.1%, no SLVT flop | 11.4%, no SLVT flop | `check_vt.py` on the final netlists |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | **323.3 ps (target missed)**, mean 295.7 ps, inside 339.2 ps, the limit less the kit update's 10.8 ps | **331.3 ps (target missed)**, mean 303.5 ps | `check_clock.sh` with the final parasitics |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 54.4 ps at SS, 40.6 ps at FF | 55.2 ps at SS, 41.8 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | 13.1 ps at SS, 13.7 ps at FF, 13.1 ps at TT | 14.7 ps at SS, 14.9 ps at FF, 14.5 ps at TT | same |
-| Clock-pin slew at TT, every register, clock gate and macro | 60 ps | at most 46.6 ps over 15,863 pins; macro clock pins at most 27.9 ps | at most 52.0 ps over 15,863 pins; macro clock pins at most 28.0 ps | same, at TT; sign-off's clocks check judges the register pins alone |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +1.4 ps at SS; hold +4.0 ps at FF, +8.6 ps at SS, +7.5 ps at TT | setup +0.1 ps at SS; hold +2.8 ps at FF, +11.4 ps at SS, +9.9 ps at TT | sign-off's slack check (36 of 36) |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off's electrical check |
-| Static IR drop | 3% a rail | 1.53% (10.7 mV), with the bump rule of `doc/integration.rst` | 1.57% (11.0 mV) | sign-off's ir check |
-| Power on the workload at TT | | 192.5 mW (sign-off's `power_mw`) | 193.9 mW | sign-off's power check |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database |
-| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | pass on the final netlist | `four_state.sh` |
-| Timing models against the block's own timing | no figure optimistic by more than 0.5 ps | 0.00 ps at SS, FF and TT (852 figures each) | 0.00 ps at SS, FF and TT (852 figures each) | `make check-views` |
-| Banned cells after the kit update | 0 | | 0 of 97,845 netlist instances | `check_banned.py` |
+| Target | Limit | Block, run 27 | Source |
+|---|---|---|---|
+| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | sign-off's bench |
+| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | sign-off's bench |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 85,429 standard cells after synthesis at 13 taps; 94,972 placed and routed, without taps and fill | [run 1](runs/r01_synthesis_luma_taps.rst), sign-off's `synth_cells`, `reports/final.txt` |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | `check_floorplan.py` |
+| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | sign-off's coverage check |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | sign-off's mutant check |
+| SLVT share | at most 25% of cells, no SLVT flop | 12.4%, no SLVT flop | `check_vt.py` on the final netlist |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | **323.1 ps (target missed)**, mean 293.0 ps, inside 339.2 ps, the limit less the kit update's 10.8 ps | `check_clock.sh` with the final parasitics |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 53.1 ps at SS, 42.9 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | **21.7 ps at SS, 18.6 ps at FF (target missed)**, 19.0 ps at TT | same |
+| Clock-pin slew at TT, every register, clock gate and macro | 60 ps | at most 58.3 ps over 15,863 pins; macro clock pins at most 27.1 ps | same, at TT; sign-off's clocks check judges the register pins alone |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +0.6 ps at SS; hold +3.7 ps at FF, +10.9 ps at SS, +7.5 ps at TT | sign-off's slack check (36 of 36) |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | sign-off's electrical check |
+| Static IR drop | 3% a rail | 1.48% (10.3 mV, `VSS`), with the bump rule of `doc/integration.rst` | sign-off's ir check |
+| Power on the workload at TT | | 192.3 mW (sign-off's `power_mw`) | sign-off's power check |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | `scan_shift.sh` on the final database |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `four_state.sh` |
+| Timing models against the block's own timing | no figure optimistic by more than 0.5 ps | 0.00 ps at SS, FF and TT (852 figures each) | `make check-views` |
+| Kit update: banned cells, every target at the raised capacitance | 0 banned cells; the targets above | **not met: the ECO's route stopped (run 27)** | `make eco-kit`, `signoff/dms_eco.toml` |
 
-The worst setup path of the block is `u_csc.sample[14]` to
-`u_csc.low_product[141]` at SS (+1.4 ps), the carry chain of the colour
-matrix's product. The worst setup path of the kit-update ECO is `u_luma_store.luma_window.window[128]` to `u_luma_nr.tap_row[2].tap_column[1].tap.tap_index[1]` at SS (+0.1 ps), the luma filter's tap weight, which the ECO's swaps mended only to 0 ps. Each run record lists the worst setup and
-hold path of every mode and corner, from `scripts/worst_paths.py` on the
-sign-off run's reports.
+The worst setup path of the block is `u_var_blend.edge_flags[0][17]` to
+`u_var_blend.window_sum_u_5[14]` at SS (+0.6 ps), the blend's window sum,
+whose launch clock arrives 56.7 ps after its capture clock. Each
+run record lists the worst setup and hold path of every mode and corner,
+from `scripts/worst_paths.py` on the sign-off run's reports.
 
 Timing figures on paths into and out of the `fakeram_256x64` macros are
 estimates. The kit has a typical Liberty view of the macro only, which serves
@@ -107,10 +92,10 @@ every corner. Its delay arcs (clock to `rd_out`) are derated by 10% on both
 sides (`-cell_delay` 0.90 early and 1.10 late), and its setup and hold checks
 on `we_in`, `ce_in`, `addr_in` and `wd_in` are scaled by 1.10 on both sides
 (`-cell_check`), so each asks 55 ps in place of the view's 50 ps
-(`constraints/func.sdc` and `constraints/shift.sdc`). Release 1.1 was timed
-with the delay derate alone. In run 26, with both, the worst setup into a
-macro at SS was +7.2 ps (a falling-edge `wdata_launch` register into
-`wd_in`), and sign-off's slack check passed 36 of 36.
+(`constraints/func.sdc` and `constraints/shift.sdc`). On the block of run
+27, the worst setup into a macro at SS is +9.1 ps (the falling-edge
+`wdata_launch[35]` register of `u_diff_store.ring.macros[3].planes[1]` into
+`wd_in[35]`), and the worst hold into a macro at SS +490.3 ps.
 
 The cell count stays about 70% above the estimate at the smallest tap count.
 Nothing was added or cut to move it.
@@ -126,50 +111,55 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Layout items still open, with their records. The first three stand in
+Layout items still open, with their records. The first four stand in
 `signoff/pending` under keys of the project's own.
 
-- The current RTL and constraints have no signed-off layout. Run 26 failed
-  block sign-off because the tree stage hung
-  `u_luma_store.ring.macros[0].planes[0].memory.macro` on a `clk_cfg`
-  leaf. With the stage mended (`8ebd5ee`), the tree stage on run 26's
-  placement hung all 24 macros on `clk_pix`, and its detailed route was
-  clean with setup -42.0 ps at SS and hold -18.0 ps at FF; the timing ECO
-  and sign-off have not run on it.
-  Run 26 also left the port registers `u_pix_out.m_axis_tlast` and
-  `m_axis_tuser` 21.1 ps from the register mean at SS (target 15 ps),
-  where the timing ECO did not take out the delay buffer ahead of their
-  leaf, since that would have put the leaf's earliest sink ahead of the
-  clock's earliest sink.
-- The clock tree's SS insertion is at most 323.3 ps on the block and
-  331.3 ps on the ECO (runs 25, 22 and 23), inside the 350 ps limit and
-  over the plan's 300 ps target.
-- The kit-update ECO keeps +0.1 ps of setup at SS (runs 25 and 23), where the plan
-  kept 30 ps for the kit update (design review R3). The update costs about
-  13 ps and its route about 23 ps, which 18 flavour swaps recover; the block
-  itself keeps +1.4 ps (runs 25 and 22), 5 ps less than run 20, on a path of the
-  colour matrix's product, and that difference was not traced further.
+- The kit-update ECO of the current block is not signed off (run 27). Its
+  route on the kept wires, 32,305 open nets after 15,602 cell changes,
+  stopped in the router's third pass (2nd optimization iteration) with DRT-1231 on
+  `u_csc.low_product[34]$_DFF_P_/D` (no access point) after 3,417 s. The
+  make rule's retry unroutes the nets that the message names and routes
+  again; it stopped with exit status 1 after 3,047 s, and its log was
+  overwritten by a third try that `make signoff`'s ECO sign-off started
+  and that was stopped by hand, so the cause of the second stop is not
+  known; since `89de5d0` the make rule prints a failed retry's error
+  lines. Before the route, the kit update's edits left setup at SS at
+  -16.3 ps on the derived rules, and its repair +5.1 ps on estimated wires.
+  Release 1.1's ECO (run 25) routed on its first try.
+- The port registers stand up to 21.7 ps from the register mean at SS and
+  18.6 ps at FF on the block (run 27), over the plan's 15 ps target and
+  inside the 30 ps limit: `u_pix_out.m_axis_tlast` and `m_axis_tuser` late
+  on the leaf `clkbuf_leaf_12_clk_pix_regs`, and `u_pix_reset.rst` early at
+  FF. The timing ECO did not take out the delay buffer `clock_delay_95`
+  ahead of that leaf, since that would have left the leaf's registers
+  33.7 ps off and put its earliest sink ahead of the clock's earliest sink.
+  Run 26, the first layout of this RTL, left the same registers 21.1 ps
+  off; releases 1.0 and 1.1 met the target with the same ECO on the RTL
+  before `c3dc159`, whose placement and tree differ.
+- The clock tree's SS insertion is at most 323.1 ps on the block (run 27)
+  and was 331.3 ps on release 1.1's ECO (run 25), inside the 350 ps limit
+  and over the plan's 300 ps target.
+- The plan kept 30 ps of setup for the kit update (design review R3). The
+  block keeps +0.6 ps at SS (run 27); on the derived extraction rules it
+  reads -15.3 ps at the kit update's start. Release 1.1's ECO kept +0.1 ps
+  after 18 flavour swaps (run 25).
 - `make signoff` from an empty `build/` took 4 h 27 min of wall time in
-  run 25 (15,996 s, the stop and restart included) on a 15-core machine,
-  inside the 7 hours aimed at. Its largest costs are the routes: the
-  block's stages to the GDS took 7,850 s, of which the detailed route took
-  2,684 s and the timing ECO's route 2,270 s (314 s to its DRT-1231 stop
-  and 1,956 s for the retry, which routes 388 nets but sweeps the whole
-  block in its first iterations). The kit-update ECO took 4,280 s at 10
-  threads beside the block's sign-off (2,947 s), 3,309 s of it its route
-  of 33,089 nets; the ECO's sign-off then took 2,233 s at 6 threads beside
-  the own checks. The two `--release` runs are separate commands; started
-  as each sign-off ended, beside the rest of the run, both had ended before
-  `make signoff` did.
+  run 25 (15,996 s, a stop and restart included) on a 15-core machine,
+  inside the 7 hours aimed at. Run 27 began at the tree stage: the block
+  took 8,269 s to the GDS and pictures, of which the detailed route
+  3,577 s and the timing ECO's route 1,827 s, and the block's sign-off
+  3,214 s beside the kit-update ECO, whose two route tries took 3,417 s and
+  3,047 s at 10 threads.
 - The detailed router sweeps the whole block in each of its first
   iterations on an incremental route. `ECO_ROUTE=window`
   (`flow/scripts/route_window.tcl`) limits the route to the box of the open
-  nets, and cut the first iterations 3 to 8 times on test designs, but run
-  22's timing ECO opened nets over 74.5% of the die, so it is not the
-  default and has not run on the block.
-- The global-route stage's hold repair ended at +6.0 ps on its own estimate
-  in run 22, but the parasitics after its incremental route read -8.9 ps at
-  FF, which the timing ECO closed with 135 hold buffers (76 in run 20).
+  nets, and cut the first iterations 3 to 8 times on test designs. On run
+  27's timing ECO the box of the 571 open nets covered 84.1% of the die,
+  and its first pass took 40 min 40 s at 4 threads, so `held` stays the
+  default (run 27's record).
+- The global-route stage left hold at -11.8 ps at FF after its repair in
+  run 27 (5 endpoints), and the detailed route -18.0 ps, which the timing
+  ECO closed with 175 hold buffers.
 - Global placement does not repeat exactly across machines or thread
   counts: run 20 ended at an HPWL of 482,149.1 um and run 22 at 482,147.9 um,
   with different figures after it. Runs 24 and 25 printed 482,148.7 um and
@@ -213,8 +203,9 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ### After release 1.1
 
-These changes are on `main` and in no release, since no layout of them is
-signed off yet (run 26).
+These changes are on `main` and in no release. Run 27 signed off the block
+with them (`SIGNOFF PASS dms: 28 passed`, and 29 with `--release`); their
+kit-update ECO is not signed off, since its route stopped.
 
 - The parameter copy waits while the input port holds a stripe open
   (`c3dc159`). A stripe runs whole on the set that was active when the port
@@ -223,8 +214,9 @@ signed off yet (run 26).
   before the change. `doc/interface.rst` and `doc/specification.rst` name
   the port's TUSER beat as the moment that decides a stripe's set.
 - The fakeram's setup and hold checks are scaled by 1.10 in both modes
-  (`c8479be`).
-- The tree stage hangs each macro on a leaf of its own clock (`8ebd5ee`).
+  (`c8479be`), so each asks 55 ps.
+- The tree stage hangs each macro on a leaf of its own clock, and stops if
+  a macro's clock pin does not trace to the clock port it had (`8ebd5ee`).
 - The synthesis stamp no longer hashes `design.json`, so a change of the
   bench runs does not start the flow again.
 
@@ -241,13 +233,12 @@ own check, in 4 h 27 min of wall time ([record](runs/r25_make_signoff_release.rs
   passed` (`--release`, 2,513 s at 5 threads);
 - `SIGNOFF PASS dms_eco: 29 passed` (`--record`) and `SIGNOFF PASS
   dms_eco: 30 passed` (`--release`, 1,514 s at 10 threads);
-- the figures of the table above: setup +1.4 ps and hold +4.0 ps on the
+- its figures: setup +1.4 ps and hold +4.0 ps on the
   block, setup +0.1 ps and hold +2.8 ps on the ECO; SS insertion 323.3 ps
   and 331.3 ps, skew at most 55.2 ps, port registers at most 14.9 ps, the
   slowest macro clock pin 28.0 ps at TT, 0 banned cells.
 
-Commits after `49d6dd7` change only documents (the run records, these
-notes, the design review and the integration notes) and `signoff/pending`. What stays open, with its figure (`signoff/pending`):
+What stayed open at release 1.1:
 
 - the plan's 300 ps insertion target at SS: 323.3 ps on the block and
   331.3 ps on the ECO, inside the 350 ps limit;
