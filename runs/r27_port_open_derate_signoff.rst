@@ -176,6 +176,16 @@ GDS (02:40 UTC), beside the block's sign-off, and failed after 6,927 s:
   checks started, so those checks failed without running. The cause of the
   retry's stop is not known.
 
+The pin's cell did not move in the kit edits (``SDFHx1_ASAP7_75t_L`` at
+(160.434, 45.090) um, flipped, in ``6_final.odb`` and in
+``6_kit_repaired.odb``), nor did its row neighbours ``_091262_`` and
+``place6513``, which abut it. The nearest edits are ``_094880_`` (INVx1 to
+INVx2, 1.4 um to the west) and the split of ``_091243_`` into
+``kit_remap_302`` and an OR2x2 in the row above, ending 0.7 um west of the
+cell (an odb script that listed the cells within 1.5 um of it in both
+databases). What took the pin's access points in the router's third pass
+was not found.
+
 No ECO database was routed, so no ECO sign-off or ECO check ran, and the
 ``dms_eco`` rows of ``runs/signoff.csv`` stay release 1.1's. Release 1.1's
 kit-update ECO (run 25) routed its 33,089 nets on the first try.
