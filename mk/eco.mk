@@ -12,7 +12,7 @@ ECO_KIT = $(ECO_KIT_DIR)/setRC.tcl $(ECO_KIT_DIR)/rcx_patterns.rules $(ECO_KIT_D
 ECO_SHARED = flow/scripts/eco_kit_measure.tcl flow/scripts/eco_kit_cells.tcl flow/scripts/eco_lock.tcl $(BACKEND_CORNERS)
 ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_FROM=$(ECO_FROM) ECO_KIT_DIR=$(ECO_KIT_DIR) FLOW_DONT_USE='$(FLOW_DONT_USE)'
 
-.PHONY: eco-kit eco-gds eco-kit-clock eco-kit-plans eco-kit-plans-fault eco-kit-signoff check-eco-lock
+.PHONY: eco-kit eco-gds eco-kit-clock eco-kit-plans eco-kit-plans-fault eco-kit-signoff check-eco-lock check-route-boundary
 
 # The ECO's legalization keeps the kept cells in place: widened and rewired
 # cells on the placed database, with the ECO's locking and with none (the bad
@@ -20,6 +20,11 @@ ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_FROM=$(ECO_FROM) ECO_KIT_DIR=$(ECO_KIT_DIR) FLO
 ECO_LOCK_DB ?= $(FLOW_DIR)/5_place.odb
 check-eco-lock:
 	bash tests/eco_lock/run.sh $(ECO_LOCK_DB) build/checks/eco_lock
+
+# The kit-update route unroutes kept nets that end on a gcell line over a pin:
+# a small routed case, and a database without a gcell grid that must stop it.
+check-route-boundary:
+	bash tests/route_boundary/run.sh build/checks/route_boundary
 
 # The banned-cell check runs on each call, so that a final database with a
 # banned cell left never passes for a finished ECO.
@@ -55,7 +60,7 @@ $(ECO_DIR)/6_kit_repaired.odb: $(ECO_DIR)/stamps/kit.sha
 
 # detailed routing of the changed nets and fill
 $(ECO_DIR)/stamps/kit_route.sha: $(ECO_DIR)/6_kit_repaired.odb flow-force
-	$(call flow_stamp,$(ECO_DIR)/6_kit_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
+	$(call flow_stamp,$(ECO_DIR)/6_kit_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl flow/scripts/route_boundary.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
 
 # A route that stops on a pin without access points is tried once more in a
 # fresh session, with the nets that its log names unrouted too.
@@ -89,7 +94,7 @@ $(ECO_DIR)/6_kit_fix_repaired.odb: $(ECO_DIR)/stamps/kit_fix.sha
 	@cat $(ECO_DIR)/reports/fix_repair.txt
 
 $(ECO_DIR)/stamps/kit_fix_route.sha: $(ECO_DIR)/6_kit_fix_repaired.odb flow-force
-	$(call flow_stamp,$(ECO_DIR)/6_kit_fix_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
+	$(call flow_stamp,$(ECO_DIR)/6_kit_fix_repaired.odb flow/scripts/eco_kit_route.tcl flow/scripts/route_access.tcl flow/scripts/route_boundary.tcl $(BACKEND_CORNERS),$(ECO_ROUTE))
 
 $(ECO_DIR)/6_kit_fixed.odb: $(ECO_DIR)/stamps/kit_fix_route.sha
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports

@@ -103,6 +103,7 @@ ci_unit_checks() {
   logged lint bash tests/unit/ctrl/lint.sh
   logged fourstate make check-fourstate
   logged kit_faults make check-kit-faults
+  logged route_boundary make check-route-boundary
 }
 
 # flow through placement, then every check on its databases side by side
@@ -146,7 +147,7 @@ ci_checks() {
   local name
   for name in model unit_store unit_front unit_back unit_ctrl lint signoff_function \
       flow_place flow_early flow_floorplan flow_floorplan_faults eco_lock \
-      fourstate fourstate_netlist vt own_faults kit_faults; do
+      fourstate fourstate_netlist vt own_faults kit_faults route_boundary; do
     collect "$name"
   done
 }

@@ -24,6 +24,10 @@ if {[info exists ::env(ROUTE_RETRY_LOG)]} {
   unroute_no_access $block $::env(ROUTE_RETRY_LOG)
 }
 
+# unroute the kept nets whose wires end on a gcell line over a pin
+source flow/scripts/route_boundary.tcl
+unroute_boundary_pins $block
+
 # count the nets that lost their wires
 set open_nets 0
 foreach net [$block getNets] {
