@@ -22,7 +22,8 @@ check-eco-lock:
 	bash tests/eco_lock/run.sh $(ECO_LOCK_DB) build/checks/eco_lock
 
 # The kit-update route unroutes kept nets that end on a gcell line over a pin:
-# a small routed case, and a database without a gcell grid that must stop it.
+# a small routed case with three such nets, and a database without a gcell
+# grid that must stop the finder.
 check-route-boundary:
 	bash tests/route_boundary/run.sh build/checks/route_boundary
 

@@ -10,7 +10,7 @@
 # the wire's end, finds none of its access points inside, and the route stops
 # with DRT-1231.
 
-# find nets with a wire point on a gcell line inside one of their pins
+# find nets with a wire point on a gcell line inside one of their pins or ports
 proc boundary_pin_nets {block} {
   set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
@@ -34,6 +34,10 @@ proc boundary_pin_nets {block} {
     set boxes {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     if {$boxes eq {}} {

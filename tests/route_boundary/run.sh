@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Boundary-pin finder test: the case's two nets that end on a gcell line over
-# a pin are found and unrouted, and a database without a gcell grid stops it.
+# Boundary-pin finder test: the case's three nets that end on a gcell line
+# over a pin or port are found and unrouted, and a database without a gcell
+# grid stops the finder.
 # usage: tests/route_boundary/run.sh OUT_DIR
 set -u
 out=${1:?output folder}
@@ -14,13 +15,13 @@ run_case() {
     tests/route_boundary/boundary_test.tcl >"$out/$2.out" 2>&1
 }
 
-# the case: on_x_line and on_y_line found, the other two kept
+# the case: on_port_line, on_x_line and on_y_line found, the other two kept
 echo "route_boundary: case $case_def"
 if run_case "$case_def" case; then
   found=$(sed -n 's/^route_boundary_test: found //p' "$out/case.log")
   wired=$(sed -n 's/^route_boundary_test: wired //p' "$out/case.log")
   echo "route_boundary: found '$found', left wired '$wired'"
-  [ "$found" = "on_x_line on_y_line" ] || { echo "route_boundary: FAIL, expected on_x_line on_y_line"; failed=1; }
+  [ "$found" = "on_port_line on_x_line on_y_line" ] || { echo "route_boundary: FAIL, expected on_port_line on_x_line on_y_line"; failed=1; }
   [ "$wired" = "line_off_pin off_line" ] || { echo "route_boundary: FAIL, expected line_off_pin off_line wired"; failed=1; }
 else
   echo "route_boundary: FAIL, the case did not run (log $out/case.log)"
