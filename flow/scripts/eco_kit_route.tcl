@@ -24,16 +24,25 @@ if {[info exists ::env(ROUTE_RETRY_LOG)]} {
   unroute_no_access $block $::env(ROUTE_RETRY_LOG)
 }
 
-# unroute the kept nets whose wires end on a gcell line over a pin
-source flow/scripts/route_boundary.tcl
-unroute_boundary_pins $block
-
 # count the nets that lost their wires
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
+proc open_net_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
   }
+  return $count
+}
+set open_nets [open_net_count $block]
+
+# unroute the kept nets whose wires end on a gcell line over a pin
+# Only when the router runs at all: the fix pass's swaps open no net, and a
+# clean routed database has such wires too (248 nets after run 28's route).
+if {$open_nets > 0} {
+  source flow/scripts/route_boundary.tcl
+  unroute_boundary_pins $block
+  set open_nets [open_net_count $block]
 }
 puts "eco_kit_route: $open_nets nets to route"
 
@@ -68,12 +77,7 @@ if {$open_nets > 0} {
 }
 
 # count nets still open after routing
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
+set unrouted [open_net_count $block]
 
 set report [open $reports/${pass}_route.txt w]
 puts $report "kit update routing of the changed nets, pass $pass"
