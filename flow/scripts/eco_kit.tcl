@@ -207,6 +207,85 @@ dict for {edit count} $edits {
 set edit_setup [worst_slack -corner slow -max]
 set edit_hold [worst_slack -corner fast -min]
 
+# Move the far half of one clock leaf's sinks to a copy of its driver,
+# placed at their centroid and fed from the driver's input.
+proc split_leaf {net} {
+  global block split_count split_nets
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2} {
+    error "eco_kit: clock leaf [$net getName] has no driver or fewer than two sinks"
+  }
+  set box [$driver getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ordered [lsort -integer -index 3 [lmap sink $sinks {
+    lassign $sink iterm x y
+    list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]
+  }]]
+  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set x [expr {round([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+  set y [expr {round([::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+
+  incr split_count
+  set inst [$driver getInst]
+  set copy [odb::dbInst_create $block [$inst getMaster] kit_clock_split_$split_count]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set leaf [odb::dbNet_create $block kit_clock_split_net_$split_count]
+  $leaf setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $leaf
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  lappend split_nets [$leaf getName]
+  return [llength $far]
+}
+
+# split the clock leaves whose far register pins see slow edges
+# The raised wire capacitance takes the far registers of one leaf over the
+# 60 ps of clock-pin slew at TT (62.5 ps at the start of run 28, 71.7 ps at
+# SS). This session times SS and FF only, so a leaf is split where a register
+# clock pin is over 60 ps at SS, which the same pins read as about 54 ps at TT.
+set split_limit 60.0
+set split_count 0
+set split_nets {}
+set slow_scene [list [sta::find_scene slow]]
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew_scenes_string rise $slow_scene max 0 3], [$vertex slew_scenes_string fall $slow_scene max 0 3])}]
+  if {$slew > $split_limit} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set leaves [$net getName] $net
+  }
+}
+set split_sinks 0
+dict for {name net} $leaves {
+  incr split_sinks [split_leaf $net]
+}
+foreach net $split_nets {
+  if {$clock_rule} {
+    assign_ndr -ndr clock_double -net $net
+  }
+}
+puts "eco_kit: [dict size $leaves] clock leaves over $split_limit ps at SS split, $split_sinks sinks moved: [dict keys $leaves]"
+
 # repair slew, capacitance, setup and hold at SS and FF
 # Keep 4 ps of hold at FF for the top's flat timing, as the block's ECO does.
 repair_design
@@ -271,6 +350,7 @@ dict for {edit count} $edits {
   puts $report [format "%6d x %s" $count $edit]
 }
 puts $report [format "clk_pix sinks delayed %d, by %d BUFx2 (SS min %.1f max %.1f ps before)" $delayed $delay_count $start_low $start_high]
+puts $report "clock leaves split [dict size $leaves], $split_sinks sinks moved to copies of their drivers: [dict keys $leaves]"
 puts $report [format "clk_pix at SS after repair: min %.1f mean %.1f max %.1f, skew %.1f ps" \
   $repair_low $repair_mean $repair_high [expr {$repair_high - $repair_low}]]
 puts $report [format "%-24s %8s %8s %8s" "" start edits repair]
