@@ -337,9 +337,8 @@ name their runs.
        +11.7 ps (run 9); the routed block after its timing ECO meets setup
        at SS with +0.6 ps in run 27, but not with the 30 ps kept for the
        kit update: on the derived extraction rules the block reads
-       -15.3 ps (run 27's kit-update start). Run 27's kit-update ECO
-       stopped in its route, so no ECO of the current block is signed off;
-       release 1.1's ECO kept +0.1 ps (run 25)
+       -15.3 ps (run 27's kit-update start). Its kit-update ECO keeps
+       +0.2 ps at SS after 12 flavour swaps (run 28)
    * - L4
      - closed by run 19: the ECO's netlist holds 0 of the 228 banned cells
        (``check_banned.py``), the stack rule's cells among them
@@ -350,14 +349,16 @@ name their runs.
        hold +1.5 ps at FF on the derived extraction rules, after 16 flavour
        swaps mended the -15.6 ps that its route left
    * - L3
-     - closed by run 15 and held in run 27: SS insertion delay is at most
-       323.1 ps on the routed tree (limit 350 ps, 339.2 ps less the kit
-       update's cost), skew 53.1 ps at SS and 42.9 ps at FF; the 300 ps
-       target stays missed
+     - closed by run 15 and held in runs 27 and 28: SS insertion delay is
+       at most 323.1 ps on the routed tree (limit 350 ps, 339.2 ps less the
+       kit update's cost) and 331.7 ps on the kit-update ECO, skew 53.1 ps
+       at SS and 42.9 ps at FF on the block, 54.8 and 46.2 ps on the ECO;
+       the 300 ps target stays missed
    * - R11
      - open against the target since run 26: the port registers stand
        21.7 ps from the mean at SS, 18.6 ps at FF and 19.0 ps at TT on the
-       block of run 27 (``u_pix_out.m_axis_tlast`` and ``m_axis_tuser`` late
-       on one leaf, ``u_pix_reset.rst`` early at FF), inside the 30 ps
+       block of run 27 and 22.1, 19.6 and 19.6 ps on its kit-update ECO
+       (run 28), with ``u_pix_out.m_axis_tlast`` and ``m_axis_tuser`` late
+       on one leaf and ``u_pix_reset.rst`` early at FF, inside the 30 ps
        limit; runs 22, 23 and 25 met the target on the RTL before
        ``c3dc159``

@@ -232,6 +232,10 @@ signed off in run 27.
      - 18.6 (``u_pix_reset.rst``, early)
      - 40
 
+The kit-update ECO (run 28) has register means of 300.4, 232.3 and
+194.7 ps at SS, TT and FF, with the port registers at most 22.1, 19.6 and
+19.6 ps from them (``make eco-kit-clock``).
+
 Balance your tree to the block's ``clk_pix`` pin so that the neighbours'
 registers arrive no later than 340 ps at SS. A later arrival there eats into
 the pixel input setup budget and the pixel output hold budget by the same
@@ -310,7 +314,9 @@ wire capacitance. Read its Liberty models in place of the block's.
 ``make eco-views`` makes and checks the ECO's timing models from
 ``build/eco`` in the same way as the block's.
 
-The kit-update ECO of the current block (run 27) is not signed off: its
-route stopped, so it has no views yet. Until it is, take the block's views
-for the current RTL, and release 1.1's ECO views only with release 1.1's
-RTL.
+On the kit-update ECO of the current block (run 28), ``make eco-views``
+compared 852 port figures at each corner, and every model figure equalled
+the ECO's own timing (worst optimism and pessimism 0.00 ps), with ``0
+failure(s)``. The ECO keeps the block's worst static drop of 1.48%
+(10.3 mV, ``VSS``) and took 193.7 mW on the workload at TT in its
+sign-off.

@@ -289,3 +289,16 @@ area without taps. Overflow and DRC count stay empty until a run routes.
      - 0
      - 0
      - 13,930 (94,972 cells)
+   * - `28 <r28_kit_eco_boundary_pins.rst>`_
+     - ``7c0b1f5``, kit-update ECO on run 27's final database
+     - kit-update ECO: SIGNOFF PASS (``dms_eco``, 29 passed), routed on the
+       first try with the boundary-pin nets unrouted; an earlier try at
+       ``ebeee27`` routed clean and failed sign-off's clocks check
+       (65.0 ps of clock-pin slew at TT), mended by splitting two clock
+       leaves
+     - +0.2
+     - 0.0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 14,216 (96,615 cells)

@@ -23,17 +23,17 @@ dms_eco,bench_drain_cycles,7735
 dms_eco,bench_latency_cycles,7735
 dms_eco,bench_line_period_cycles,1280
 dms_eco,bench_line_stall_cycles,0
-dms_eco,cell_area_um2,14304.6
+dms_eco,cell_area_um2,14215.5
 dms_eco,core_area_um2,54966
 dms_eco,die_area_um2,57868
 dms_eco,excepted_endpoints,1364
 dms_eco,exceptions,16
-dms_eco,hold_slack_ns,0.002811
+dms_eco,hold_slack_ns,0.000478
 dms_eco,latency_excess_cycles,-2601
 dms_eco,max_delays_ns,10.909
 dms_eco,period_ns,0.909
-dms_eco,power_mw,193.865
-dms_eco,setup_slack_ns,0.000149
-dms_eco,synth_cells,86259
-dms_eco,timed_endpoints,70930
-dms_eco,wire_length_um,613292
+dms_eco,power_mw,193.695
+dms_eco,setup_slack_ns,0.000174
+dms_eco,synth_cells,85429
+dms_eco,timed_endpoints,70962
+dms_eco,wire_length_um,609844

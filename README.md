@@ -17,72 +17,70 @@ The picture is run 27's final database (`scripts/layout_picture.py`, written
 by `make signoff`): the 24 macros by store, logic, flops, clock cells and the
 clock routes.
 
-**The block of the head of `main` is signed off; its kit-update ECO is
-not.** Run 27 ([record](runs/r27_port_open_derate_signoff.rst)), one `make
-signoff` at `bf3f8bc`, laid out the RTL frozen at `c3dc159`, with the
-fakeram's setup and hold checks scaled by 1.10 (`c8479be`) and the tree
-stage that hangs each macro on a leaf of its own clock (`8ebd5ee`). Its
-`build/` started from a copy of run 26's flow folders: make found the
-inputs of every stage through scan stitching unchanged and began at the
-tree stage, with no stage run by hand.
+**Both levels of the head of `main` are signed off.** The block is run
+27's ([record](runs/r27_port_open_derate_signoff.rst)), one `make signoff`
+at `bf3f8bc` of the RTL frozen at `c3dc159`, with the fakeram's setup and
+hold checks scaled by 1.10 (`c8479be`) and the tree stage that hangs each
+macro on a leaf of its own clock (`8ebd5ee`). Its kit-update ECO is run
+28's ([record](runs/r28_kit_eco_boundary_pins.rst)), `make eco-kit
+eco-gds` at `7c0b1f5` on run 27's final database.
 
-- The block: `signoff run signoff/dms.toml -j 5 --record`, run by `make
-  signoff`, gave `SIGNOFF PASS dms: 28 passed` (not applicable: frozen,
-  antenna, rebuilt, levels, faults, record: this run writes the record),
-  and `signoff run signoff/dms.toml --release -j 5` on the same layout gave
-  `SIGNOFF PASS dms: 29 passed` (2,971 s).
-- Every own check of the block passed: `make flow-check`,
+- The block: `signoff run signoff/dms.toml -j 5 --record` gave `SIGNOFF
+  PASS dms: 28 passed` (not applicable: frozen, antenna, rebuilt, levels,
+  faults, record: this run writes the record), and `--release -j 5` on the
+  same layout `SIGNOFF PASS dms: 29 passed` (run 27).
+- The kit-update ECO: `make eco-kit-signoff ECO_THREADS=10
+  ECO_SIGNOFF_ARGS=--record` gave `SIGNOFF PASS dms_eco: 29 passed` (not
+  applicable: antenna, rebuilt, levels, faults, record) in run 28.
+- Every own check of both levels passed: on the block `make flow-check`,
   `check-clock-final`, `check-vt`, `check-scan` (12 of 12 chains),
   `check-scan-faults`, `check-fourstate`, `check-fourstate-netlist`,
-  `check-faults-own`, `views check-views` (0.00 ps of optimism and of
-  pessimism at every corner) and `check-views-faults`.
-- The kit-update ECO on that block is not signed off. Its route on the kept
-  wires stopped with DRT-1231 (`u_csc.low_product[34]$_DFF_P_/D` without
-  an access point, in the router's third pass, its 2nd optimization iteration,
-  after 3,417 s), and the make rule's retry, with the nets of that pin unrouted,
-  stopped too (exit status 1 after 3,047 s). `make signoff`'s ECO sign-off
-  and ECO checks therefore failed: they could not run. The item stands in
-  `signoff/pending` (`kit_update_eco_current_rtl`).
+  `check-faults-own`, `views check-views` and `check-views-faults` (run
+  27); on the ECO `make eco-kit` (0 banned cells), `eco-kit-clock`,
+  `check-vt`, `check-scan`, `check-fourstate-netlist` and `eco-views`
+  (run 28).
 
-**Release 1.1 (commit `49d6dd7`, run 25) stays the last release with both
-levels signed off**, of the RTL before `c3dc159` and with the fakeram's
-delay arcs derated but not its checks (release notes below).
+Release 1.1 (commit `49d6dd7`, run 25) is the last release; it holds the RTL
+before `c3dc159` (release notes below).
 
 ## Targets and results
 
-The table gives the block's figures from run 27, `make signoff` at
-`bf3f8bc`: its `signoff run signoff/dms.toml -j 5 --record`, which wrote
-them to `runs/signoff.csv`, and the own checks on its final database. The
-kit-update ECO of this block has no figures, since its route stopped
-(above); the `dms_eco` rows of `runs/signoff.csv` are release 1.1's, and
-its release notes give them.
+The table gives the block's figures from run 27 (`make signoff` at
+`bf3f8bc`) and the kit-update ECO's from run 28 (`make eco-kit eco-gds`
+at `7c0b1f5` on run 27's final database), each from its `signoff run ...
+--record`, which wrote them to `runs/signoff.csv`, and from the own checks on
+its final database. The ECO's timing is on the derived extraction rules,
+with the raised wire capacitance.
 
-| Target | Limit | Block, run 27 | Source |
-|---|---|---|---|
-| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | sign-off's bench |
-| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | sign-off's bench |
-| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 85,429 standard cells after synthesis at 13 taps; 94,972 placed and routed, without taps and fill | [run 1](runs/r01_synthesis_luma_taps.rst), sign-off's `synth_cells`, `reports/final.txt` |
-| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | `check_floorplan.py` |
-| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | sign-off's coverage check |
-| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | sign-off's mutant check |
-| SLVT share | at most 25% of cells, no SLVT flop | 12.4%, no SLVT flop | `check_vt.py` on the final netlist |
-| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | **323.1 ps (target missed)**, mean 293.0 ps, inside 339.2 ps, the limit less the kit update's 10.8 ps | `check_clock.sh` with the final parasitics |
-| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 53.1 ps at SS, 42.9 ps at FF | same |
-| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | **21.7 ps at SS, 18.6 ps at FF (target missed)**, 19.0 ps at TT | same |
-| Clock-pin slew at TT, every register, clock gate and macro | 60 ps | at most 58.3 ps over 15,863 pins; macro clock pins at most 27.1 ps | same, at TT; sign-off's clocks check judges the register pins alone |
-| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks |
-| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +0.6 ps at SS; hold +3.7 ps at FF, +10.9 ps at SS, +7.5 ps at TT | sign-off's slack check (36 of 36) |
-| Slew and capacitance | Liberty's and the SDC's limits | no miss | sign-off's electrical check |
-| Static IR drop | 3% a rail | 1.48% (10.3 mV, `VSS`), with the bump rule of `doc/integration.rst` | sign-off's ir check |
-| Power on the workload at TT | | 192.3 mW (sign-off's `power_mw`) | sign-off's power check |
-| Scan shift through all 12 chains | every chain shifts | 12 of 12 | `scan_shift.sh` on the final database |
-| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | `four_state.sh` |
-| Timing models against the block's own timing | no figure optimistic by more than 0.5 ps | 0.00 ps at SS, FF and TT (852 figures each) | `make check-views` |
-| Kit update: banned cells, every target at the raised capacitance | 0 banned cells; the targets above | **not met: the ECO's route stopped (run 27)** | `make eco-kit`, `signoff/dms_eco.toml` |
+| Target | Limit | Block, run 27 | Kit-update ECO, run 28 | Source |
+|---|---|---|---|---|
+| Throughput | 1 pixel a cycle inside a line | 0 stall cycles in two 1,280 x 8 stripes | same | sign-off's bench |
+| Latency | 8 lines + 96 cycles (10,336 at a width of 1,280) | 7,735 cycles | same | sign-off's bench |
+| Standard cells | about 50,000 (estimate), `LUMA_TAPS` 13 to 25 | 85,429 standard cells after synthesis at 13 taps; 94,972 placed and routed, without taps and fill | 96,615 placed and routed | [run 1](runs/r01_synthesis_luma_taps.rst), sign-off's `synth_cells`, `reports/final.txt`, `reports/eco_kit.txt` |
+| Outline and starting utilization | die 340.2 x 170.1 um, 54% in a 2:1 rectangle | 53.81% | outline held (`[frozen]`) | `check_floorplan.py`, sign-off's frozen check |
+| Line and branch coverage | 90% | 100% and 100% (1,025 lines, 236 branches) | same | sign-off's coverage check |
+| Mutants | 85% of 30, and 70% of 20 in control | 96.7% and 95% (two survivors, listed below) | same | sign-off's mutant check |
+| SLVT share | at most 25% of cells, no SLVT flop | 12.4%, no SLVT flop | 12.7%, no SLVT flop | `check_vt.py` on the final netlist |
+| clk_pix insertion delay at SS | target 300 ps, limit 350 ps | **323.1 ps (target missed)**, mean 293.0 ps, inside 339.2 ps, the limit less the kit update's 10.8 ps | **331.7 ps (target missed)**, mean 300.4 ps | `check_clock.sh` with the final parasitics |
+| clk_pix skew at SS and FF | target 60 ps, limit 80 ps | 53.1 ps at SS, 42.9 ps at FF | 54.8 ps at SS, 46.2 ps at FF | same |
+| Port registers against the mean | limit 30 ps at every corner, target 15 ps at SS and FF | **21.7 ps at SS, 18.6 ps at FF (target missed)**, 19.0 ps at TT | **22.1 ps at SS, 19.6 ps at FF (target missed)**, 19.6 ps at TT | same |
+| Clock-pin slew at TT, every register, clock gate and macro | 60 ps | at most 58.3 ps over 15,863 pins; macro clock pins at most 27.1 ps | at most 51.0 ps; macro clock pins at most 27.2 ps | same, at TT; sign-off's clocks check judges the register pins alone |
+| Routing | no overflow, no DRC, signals on M2 to M7 | 0 overflow, 0 router and 0 antenna violations, 0 DRC | 0 router and 0 antenna violations, 0 DRC | sign-off's routing and drc checks |
+| Setup and hold, both modes, SS, TT and FF | no negative slack | setup +0.6 ps at SS; hold +3.7 ps at FF, +10.9 ps at SS, +7.5 ps at TT | setup +0.2 ps at SS; hold +0.5 ps at FF, +4.4 ps at SS, +3.5 ps at TT | sign-off's slack check (36 of 36) |
+| Slew and capacitance | Liberty's and the SDC's limits | no miss | no miss | sign-off's electrical check |
+| Static IR drop | 3% a rail | 1.48% (10.3 mV, `VSS`), with the bump rule of `doc/integration.rst` | 1.48% (10.3 mV, `VSS`) | sign-off's ir check |
+| Power on the workload at TT | | 192.3 mW (sign-off's `power_mw`) | 193.7 mW | sign-off's power check |
+| Scan shift through all 12 chains | every chain shifts | 12 of 12 | 12 of 12 | `scan_shift.sh` on the final database |
+| Four-state reset | no control output unknown after reset | pass on the RTL and on the final netlist | pass on the final netlist | `four_state.sh` |
+| Timing models against the level's own timing | no figure optimistic by more than 0.5 ps | 0.00 ps at SS, FF and TT (852 figures each) | 0.00 ps at SS, FF and TT (852 figures each) | `make check-views`, `make eco-views` |
+| Kit update: banned cells | 0 banned cells | | 0 of 228 banned masters in 96,624 netlist cells | `make eco-kit` (`check_banned.py`) |
 
 The worst setup path of the block is `u_var_blend.edge_flags[0][17]` to
 `u_var_blend.window_sum_u_5[14]` at SS (+0.6 ps), the blend's window sum,
-whose launch clock arrives 56.7 ps after its capture clock. Each
+whose launch clock arrives 56.7 ps after its capture clock. That of the
+kit-update ECO is `u_luma_nr.work[3][20]` to `u_luma_nr.work[4][20]` at SS
+(+0.2 ps), and its worst hold `u_raw_store.green_current[95]` to
+`u_raw_store.address[10]` at FF (+0.5 ps). Each
 run record lists the worst setup and hold path of every mode and corner,
 from `scripts/worst_paths.py` on the sign-off run's reports.
 
@@ -95,7 +93,11 @@ on `we_in`, `ce_in`, `addr_in` and `wd_in` are scaled by 1.10 on both sides
 (`constraints/func.sdc` and `constraints/shift.sdc`). On the block of run
 27, the worst setup into a macro at SS is +9.1 ps (the falling-edge
 `wdata_launch[35]` register of `u_diff_store.ring.macros[3].planes[1]` into
-`wd_in[35]`), and the worst hold into a macro at SS +490.3 ps.
+`wd_in[35]`), and the worst hold into a macro at SS +490.3 ps. On its
+kit-update ECO (run 28) they are +7.2 ps (`wdata_launch[20]` of
+`u_diff_store.ring.macros[3].planes[0]` into `wd_in[20]`) and +487.3 ps.
+Both are OpenSTA runs on each sign-off's SS libraries, layout, parasitics
+and `constraints/func.sdc`, with `report_checks` to every macro input.
 
 The cell count stays about 70% above the estimate at the smallest tap count.
 Nothing was added or cut to move it.
@@ -111,45 +113,43 @@ outline). Each has bad-input cases that it must fail (`make check-faults-own`,
 
 ## Known misses and weaknesses
 
-Layout items still open, with their records. The first four stand in
+Layout items still open, with their records. The first three stand in
 `signoff/pending` under keys of the project's own.
 
-- The kit-update ECO of the current block is not signed off (run 27). Its
-  route on the kept wires, 32,305 open nets after 15,602 cell changes,
-  stopped in the router's third pass (2nd optimization iteration) with DRT-1231 on
-  `u_csc.low_product[34]$_DFF_P_/D` (no access point) after 3,417 s. The
-  make rule's retry unroutes the nets that the message names and routes
-  again; it stopped with exit status 1 after 3,047 s, and its log was
-  overwritten by a third try that `make signoff`'s ECO sign-off started
-  and that was stopped by hand, so the cause of the second stop is not
-  known; since `89de5d0` the make rule prints a failed retry's error
-  lines. Before the route, the kit update's edits left setup at SS at
-  -16.3 ps on the derived rules, and its repair +5.1 ps on estimated wires.
-  Release 1.1's ECO (run 25) routed on its first try.
 - The port registers stand up to 21.7 ps from the register mean at SS and
-  18.6 ps at FF on the block (run 27), over the plan's 15 ps target and
-  inside the 30 ps limit: `u_pix_out.m_axis_tlast` and `m_axis_tuser` late
-  on the leaf `clkbuf_leaf_12_clk_pix_regs`, and `u_pix_reset.rst` early at
-  FF. The timing ECO did not take out the delay buffer `clock_delay_95`
-  ahead of that leaf, since that would have left the leaf's registers
-  33.7 ps off and put its earliest sink ahead of the clock's earliest sink.
-  Run 26, the first layout of this RTL, left the same registers 21.1 ps
-  off; releases 1.0 and 1.1 met the target with the same ECO on the RTL
-  before `c3dc159`, whose placement and tree differ.
+  18.6 ps at FF on the block (run 27), and 22.1 and 19.6 ps on its
+  kit-update ECO (run 28), over the plan's 15 ps target and inside the
+  30 ps limit: `u_pix_out.m_axis_tlast` and `m_axis_tuser` late on the
+  leaf `clkbuf_leaf_12_clk_pix_regs`, and `u_pix_reset.rst` early at FF.
+  The timing ECO did not take out the delay buffer `clock_delay_95` ahead
+  of that leaf, since that would have left the leaf's registers 33.7 ps
+  off and put its earliest sink ahead of the clock's earliest sink. Run 26,
+  the first layout of this RTL, left the same registers 21.1 ps off;
+  releases 1.0 and 1.1 met the target with the same ECO on the RTL before
+  `c3dc159`, whose placement and tree differ.
 - The clock tree's SS insertion is at most 323.1 ps on the block (run 27)
-  and was 331.3 ps on release 1.1's ECO (run 25), inside the 350 ps limit
-  and over the plan's 300 ps target.
+  and 331.7 ps on its kit-update ECO (run 28), inside the 350 ps limit and
+  over the plan's 300 ps target.
 - The plan kept 30 ps of setup for the kit update (design review R3). The
   block keeps +0.6 ps at SS (run 27); on the derived extraction rules it
-  reads -15.3 ps at the kit update's start. Release 1.1's ECO kept +0.1 ps
-  after 18 flavour swaps (run 25).
+  reads -15.3 ps at the kit update's start, and its kit-update ECO keeps
+  +0.2 ps after 12 flavour swaps (run 28).
+- The kit-update ECO's hold at FF is thin: +0.5 ps on the derived
+  rules (run 28), where the block keeps +3.7 ps for the top's flat timing.
+- An incremental detailed route on kept wires stops with DRT-1231 where a
+  kept wire ends on a gcell line over a pin whose access points lie across
+  that line (run 28's record). The kit-update route unroutes those nets
+  first (`flow/scripts/route_boundary.tcl`); the block's timing-ECO route
+  does not, since that would change the signed-off block's stage inputs.
+  It keeps the make rule's retry, which routed after its DRT-1231 stop in
+  run 25; in run 27 it routed on its first try.
 - `make signoff` from an empty `build/` took 4 h 27 min of wall time in
   run 25 (15,996 s, a stop and restart included) on a 15-core machine,
-  inside the 7 hours aimed at. Run 27 began at the tree stage: the block
-  took 8,269 s to the GDS and pictures, of which the detailed route
-  3,577 s and the timing ECO's route 1,827 s, and the block's sign-off
-  3,214 s beside the kit-update ECO, whose two route tries took 3,417 s and
-  3,047 s at 10 threads.
+  inside the 7 hours aimed at. Run 27's block took 8,269 s from the tree
+  stage to the GDS and pictures, of which the detailed route 3,577 s and
+  the timing ECO's route 1,827 s, and its sign-off 3,214 s. Run 28's
+  kit-update ECO took 4,025 s from its kit stage to the GDS at 10 threads, of which its route
+  3,259 s, and its sign-off 1,716 s at 10 threads.
 - The detailed router sweeps the whole block in each of its first
   iterations on an incremental route. `ECO_ROUTE=window`
   (`flow/scripts/route_window.tcl`) limits the route to the box of the open
@@ -204,8 +204,8 @@ one window that it cannot judge. Each is listed here with the work done on it.
 ### After release 1.1
 
 These changes are on `main` and in no release. Run 27 signed off the block
-with them (`SIGNOFF PASS dms: 28 passed`, and 29 with `--release`); their
-kit-update ECO is not signed off, since its route stopped.
+with them (`SIGNOFF PASS dms: 28 passed`, and 29 with `--release`), and run
+28 its kit-update ECO (`SIGNOFF PASS dms_eco: 29 passed`).
 
 - The parameter copy waits while the input port holds a stripe open
   (`c3dc159`). A stripe runs whole on the set that was active when the port
@@ -219,6 +219,20 @@ kit-update ECO is not signed off, since its route stopped.
   a macro's clock pin does not trace to the clock port it had (`8ebd5ee`).
 - The synthesis stamp no longer hashes `design.json`, so a change of the
   bench runs does not start the flow again.
+- The kit-update route unroutes, before it starts, the kept nets whose
+  wires end on a gcell line over one of their pins (`7b548f1`, `ebeee27`,
+  `0e3668a`): such a wire made run 27's route stop twice with DRT-1231.
+  `make check-route-boundary`, in CI, runs the finder on a small routed
+  case and on a database without a gcell grid, which must stop it.
+- The kit-update ECO splits each clock leaf with a register clock pin over
+  60 ps of slew at SS, moving the far half of its sinks to a copy of the
+  leaf's driver (`7c0b1f5`): with the raised capacitance four registers of
+  one leaf reached 65.0 ps at TT, and 51.0 ps after the split (run 28).
+- A failed retry of the timing-ECO or kit-update route prints its own error
+  lines (`89de5d0`).
+- CI: 18 of 18 checks passed in 1,002 s (`.ci/run` on a clean clone of
+  `7c0b1f5` with an empty HOME, at nice 19 beside run 28's kit-update
+  route at 10 threads).
 
 ### Release 1.1
 
