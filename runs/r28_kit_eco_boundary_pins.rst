@@ -118,8 +118,8 @@ Try B: clock leaves split in the kit stage
 ------------------------------------------
 
 ``7c0b1f5`` makes the kit stage split each clock leaf with a register
-clock pin over 60 ps at SS (the stage times SS and FF only; the pins over
-60 ps at TT read over 63 ps at SS): the far half of the leaf's sinks moves
+clock pin over 60 ps at SS (the stage times SS and FF only; the four pins over
+60 ps at TT read 70.5 to 71.7 ps at SS): the far half of the leaf's sinks moves
 to a copy of its driver, placed at their centroid and fed from the same
 net. On this block it split ``clknet_leaf_1_clk_pix_regs`` and
 ``clock_split_net_142`` and moved 24 sinks. The repair then estimated
@@ -214,7 +214,14 @@ hold into a macro +487.3 ps (OpenSTA with ``report_checks -to`` every macro
 input, on this sign-off's SS libraries, ``layout/final.odb``,
 ``parasitics/SS.spef`` and ``constraints/func.sdc``).
 
-@RELEASE@
+As the ``--record`` run ended, ``signoff run signoff/dms_eco.toml -D
+eco=build/eco --release -j 10 --out build/signoff/dms_eco_release`` ran on
+the same ECO, beside CI, and took 1,684 s::
+
+    SIGNOFF PASS dms_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record passing 21 of 21 items. It read ``signoff/pending`` with
+the three rows of ``72edc40``, whose keys are the project's own.
 
 Stage times
 -----------
@@ -234,6 +241,8 @@ Stage times
      - 2,448
    * - try B's sign-off (``--record``, 10 threads)
      - 1,716
+   * - try B's sign-off (``--release``, 10 threads)
+     - 1,684
    * - CI (``.ci/run`` on a clean clone of ``7c0b1f5``, nice 19, beside try
        B's route)
      - 1,002 (18 of 18 checks passed)

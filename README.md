@@ -40,8 +40,8 @@ eco-gds` at `7c0b1f5` on run 27's final database.
   `check-vt`, `check-scan`, `check-fourstate-netlist` and `eco-views`
   (run 28).
 
-Release 1.1 (commit `49d6dd7`, run 25) is the last release; it holds the RTL
-before `c3dc159` (release notes below).
+These layouts make release 1.2 (release notes below). Release 1.1 (commit
+`49d6dd7`, run 25) holds the RTL before `c3dc159`.
 
 ## Targets and results
 
@@ -201,11 +201,33 @@ one window that it cannot judge. Each is listed here with the work done on it.
 
 ## Release notes
 
-### After release 1.1
+### Release 1.2
 
-These changes are on `main` and in no release. Run 27 signed off the block
-with them (`SIGNOFF PASS dms: 28 passed`, and 29 with `--release`), and run
-28 its kit-update ECO (`SIGNOFF PASS dms_eco: 29 passed`).
+Release 1.2 is made at commit `72edc40` by runs 27 and 28, on the RTL
+frozen at `c3dc159`: the block of `make signoff` at `bf3f8bc`
+([record](runs/r27_port_open_derate_signoff.rst)) and its kit-update ECO
+at `7c0b1f5` ([record](runs/r28_kit_eco_boundary_pins.rst)).
+
+- `SIGNOFF PASS dms: 28 passed` (`--record`) and `SIGNOFF PASS dms: 29
+  passed` (`--release`, 2,971 s at 5 threads);
+- `SIGNOFF PASS dms_eco: 29 passed` (`--record`, 1,716 s at 10 threads)
+  and `SIGNOFF PASS dms_eco: 30 passed` (`--release`, 1,684 s at 10
+  threads);
+- its figures: setup +0.6 ps and hold +3.7 ps on the block, setup +0.2 ps
+  and hold +0.5 ps on the ECO; SS insertion 323.1 ps and 331.7 ps, skew at
+  most 54.8 ps, port registers at most 21.7 ps and 22.1 ps, clock-pin slew
+  at TT at most 58.3 ps and 51.0 ps, 0 banned cells.
+
+What stays open at release 1.2, each in `signoff/pending`:
+
+- the plan's 300 ps insertion target at SS (323.1 ps on the block, 331.7 ps
+  on the ECO, inside the 350 ps limit);
+- the plan's 15 ps port-register target at SS and FF (21.7 and 18.6 ps on
+  the block, 22.1 and 19.6 ps on the ECO, inside the 30 ps limit);
+- the plan's 30 ps of setup kept for the kit update (design review R3):
+  the ECO keeps +0.2 ps at SS.
+
+The changes since release 1.1:
 
 - The parameter copy waits while the input port holds a stripe open
   (`c3dc159`). A stripe runs whole on the set that was active when the port
@@ -232,7 +254,8 @@ with them (`SIGNOFF PASS dms: 28 passed`, and 29 with `--release`), and run
   lines (`89de5d0`).
 - CI: 18 of 18 checks passed in 1,002 s (`.ci/run` on a clean clone of
   `7c0b1f5` with an empty HOME, at nice 19 beside run 28's kit-update
-  route at 10 threads).
+  route at 10 threads) and in 1,172 s on a clean clone of `72edc40`
+  beside the ECO's `--release` sign-off.
 
 ### Release 1.1
 
