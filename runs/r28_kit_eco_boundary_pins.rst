@@ -40,7 +40,9 @@ Cause of the route stops
 ------------------------
 
 The pin of run 27's first stop, ``u_csc.low_product[34]$_DFF_P_/D``, has
-one access point, on M2 at x = 160.749 um. Its kept wire on the repaired
+its preferred access point (``getPrefAccessPoints`` on the repaired
+database, the same after a ``pin_access`` run) on M2 at x = 160.749 um.
+The full list of its access points was not read. Its kept wire on the repaired
 database reaches the pin's M2 shape from the west and is stored as two
 segments that meet at x = 160.740 um, which is gcell line 282 (gcells of
 0.57 um)::
@@ -48,14 +50,17 @@ segments that meet at x = 160.740 um, which is gcell line 282 (gcells of
     path M2  (160533 45243) -> (160740 45243, ext 0)
     path M2  (160740 45243) -> (160749 45243, ext 0)
 
-The router's workers own boxes that end on gcell lines, and in a
-search-and-repair pass a worker takes in every pin that a wire end inside
-its box touches. A worker whose box ends at x = 160.740 um takes the pin in
-from the first segment's end, but the access point lies 9 nm outside its
-box, so the pin has no access pattern there and the router stops with
-DRT-1231. The error needs a worker with violations to sit on that line,
-which is why it comes only in the third pass and only where the ECO's
-edits leave violations nearby.
+The router's source (``FlexDRWorker::initNet_term_helper``) gives a pin
+only those access points that lie inside the worker's box, and raises
+DRT-1231 when none does. Workers own boxes that end on gcell lines, and in
+a search-and-repair pass a worker takes in the pins that a wire end inside
+its box touches. The likely course is then that a worker whose box ends at
+x = 160.740 um takes the pin in from the first segment's end while the
+access point lies 9 nm outside its box. Workers without violations are
+skipped in those passes, which would explain why the stop comes only in
+the third pass and only where the ECO's edits leave violations nearby.
+This reading was not traced in the router itself; the replay below bears
+it out.
 
 An odb script listed every kept net with a wire point on a gcell line
 inside one of its pins: 290 of 65,756 wired nets on run 27's repaired
@@ -255,3 +260,7 @@ sign-off stands for it. ``make signoff`` as one command did not run in this
 run; its ECO stages and checks ran as the separate make targets above. The
 kit pass's route was not repeated at ``0e3668a``, whose change leaves that
 pass's path as it was; try B ran at ``7c0b1f5`` from the kit stage on.
+After try B, a comment in ``flow/scripts/route_boundary.tcl`` was corrected
+(the pin's preferred access point, not its only one). No code changed, but
+the kit-update route's stamp hashes the file, so the next ``make`` on this
+build folder will run the ECO from its route again.

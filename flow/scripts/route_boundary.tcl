@@ -5,7 +5,7 @@
 # worker's box ends, on a gcell line, and a kept wire read back from the
 # database can end there over a pin whose access points lie just across the
 # line (u_csc.low_product[34]$_DFF_P_/D on run 27's block: the M2 wire ends at
-# x = 160.740 um, the pin's only access point is at 160.749 um). A later
+# x = 160.740 um, the pin's preferred access point is at 160.749 um). A later
 # search-and-repair worker whose box ends on that line takes the pin in from
 # the wire's end, finds none of its access points inside, and the route stops
 # with DRT-1231.
